@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: timing budgets, the estimate cadence, the clocks and resets, the
+floorplan and the design's own hazards. Each row below is a fault that was
+shown with a failing case, the fix that the specification now carries, and the
+test or run that covers it. Rows R1 to R8 come from the first review of the
+plan, rows S1 to S5 from a second review, and rows P1 onwards from the review of
+the specification while it was written.
+
+Test names are runs of the top-level testbench (``+test=NAME``), which signoff's
+bench check executes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 6 lanes the four engines end a pass within 3 cycles of each other, so
+       four estimates reach the divide together and none for the next 28
+       cycles. A divide with no queue overwrites three of them or stalls the
+       normalizer, and the cadence is lost.
+     - medium
+     - A queue of four estimates ahead of a divide that takes a new estimate
+       every 7 cycles or less.
+     - ``workload`` (``estimate_interval`` at 192/N), ``model/cadence.py`` at
+       6 lanes
+   * - R2
+     - The first tracking frame reads a center that an earlier ensemble, a
+       pending write or power-up left in the table, and the window lands up to
+       127 samples off.
+     - high
+     - The first tracking frame of an ensemble uses a center of 0 and does not
+       read the table. The table is never cleared.
+     - ``ensembles``, ``resets`` (table in an arbitrary state)
+   * - R3
+     - A core reset at beat 100 of line 16 of a reference frame: the next
+       frame-0 beat is taken as the start of a reference frame and 20 of 32 lines
+       are correlated against a shifted reference, with no flag.
+     - high
+     - After a core reset the ingress seeks, with ``bf_ready`` high, until a beat
+       of tag 0 and line 0 follows a beat of another tag.
+     - ``core_reset_ref``, ``core_reset_track``
+   * - R4
+     - A kernel with ``Et`` = 0 has all ``rho`` at 0, the tie rule picks the
+       lowest lag, and the center falls 6 samples a frame to -128.
+     - medium
+     - An estimate with ``Et`` = 0, every ``Er(d)`` = 0 or a peak ``rho`` that is
+       not positive is invalid and keeps its center. Ties go to the lag nearest
+       the center.
+     - ``blanked``
+   * - R5
+     - ``hresetn`` falls just before the ``clk`` edge that captures a control
+       transfer, and the core keeps a mixed control set. A core reset during a
+       status transfer does the same to the fabric's copy.
+     - medium
+     - Each direction sends from a holding copy with no reset, loaded only
+       while no transfer is in flight.
+     - ``resets``
+   * - R6
+     - Registering ``scan_en`` at the top and in the engine delays it by two
+       edges, and capture and unload are lost. A registered ``rst_n`` defeats the
+       test-mode bypass.
+     - low
+     - Test ports and ``rst_n`` are buffered only at the engine boundary. The
+       engine synchronizes ``rst_n`` itself.
+     - scan shift simulation through every chain (not yet run)
+   * - R7
+     - Metal1 rails and TopMetal2 straps are both horizontal, so a TopMetal2
+       grid alone meets one rail in ten, and the table's supply pins are
+       vertical Metal4 stripes.
+     - low
+     - TopMetal1 straps over the spine and Metal5 straps across the table, both
+       joined to the TopMetal2 grid.
+     - signoff grid and ir at the top (not yet run)
+   * - R8
+     - 88 register-port, clock and reset pins enter through a channel of at most
+       40 um, and Metal2 alone gives 83 positions.
+     - low
+     - North pins on Metal2 and Metal4.
+     - floorplan check in CI, top placement
+   * - S1
+     - An invalid estimate in the first tracking frame writes nothing, so the
+       table still holds 40 from an earlier ensemble. The second tracking frame
+       searches lags 34 to 45 and can report a false valid peak.
+     - high
+     - Every estimate writes its new center. An invalid one writes the center
+       that its search used, which is 0 in the first tracking frame.
+     - ``blanked`` (line 5 kernel 7 silent in the first tracking frame after an
+       ensemble that left about 40)
+   * - S2
+     - A core reset alone clears the core's copy of ``ENABLE``. The resent
+       control set then looks like a rising enable and starts an ensemble at
+       sample 200 of a reference frame.
+     - high
+     - A start request travels in the control set. Only a write that changes
+       ``ENABLE`` from 0 to 1 sets it, and only it arms the ingress. A core
+       reset with ``ENABLE`` at 1 makes the ingress seek.
+     - ``core_reset_ref``, ``core_reset_track``, ``registers``
+   * - S3
+     - A fabric reset in mid-line leaves a kernel waiting for samples in each
+       engine. The next reference frame is never accepted and ``bf_ready`` stays
+       low.
+     - high
+     - A disable keeps ``bf_ready`` high and discards beats, and clears the
+       engines through ``ctl_clear`` and the top's core logic before a new
+       start. A tag error does the same.
+     - ``fabric_reset``, ``tags``
+   * - S4
+     - An AHB write issued in the first ``hclk`` cycle after ``hresetn`` rises
+       completes with OKAY against a register file that is still in reset, and
+       is lost.
+     - medium
+     - ``hreadyout`` is low from reset assertion until the register file leaves
+       reset, and the interconnect routes it to ``hready`` during that time.
+     - ``resets``, ``registers``
+   * - S5
+     - ``hresetn`` clears the request while the core's synchronizer has
+       already seen it. The fabric looks idle, reloads its holding copy and
+       changes it while the core captures.
+     - medium
+     - The holding copy loads only out of reset, with the request low and the
+       synchronized acknowledge low. The acknowledge synchronizer resets to 1.
+       Each minimum reset length exceeds the other side's synchronizer, capture
+       and acknowledge time.
+     - ``resets``
+   * - P1
+     - A tag error in mid-line leaves a partial kernel in an engine, as in S3.
+     - high
+     - A tag error clears the engines and the top's core logic and makes the
+       ingress seek.
+     - ``tags``
+   * - P2
+     - Measured at the result port, the interval between one engine's estimates
+       includes the arbitration order of each burst of four, which can differ
+       between the first and the last burst and move the mean above 192/N.
+     - low
+     - ``estimate_interval`` sums the spans of all four engines over the sum of
+       their interval counts, so the arbitration offsets cancel.
+     - ``workload``
+   * - P3
+     - A divide refinement can exceed 1/2 sample by one step of its own error,
+       and the displacement then crosses into the next whole sample.
+     - low
+     - ``q`` is clamped to -32 to 32.
+     - ``model/test_model.py``, ``blanked``
+   * - P4
+     - Results held off at the result port stall the fit. If the table write
+       were made after the result left, a later frame could read the center
+       before it is written.
+     - medium
+     - A result and its table write leave the fit together, and the engines
+       stall behind a full pipeline.
+     - ``hold_results``

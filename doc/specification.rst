@@ -1,0 +1,495 @@
+Lombok-STE specification
+========================
+
+Lombok-STE estimates axial tissue displacement in an ultrasound elastography
+SoC by speckle tracking. RF lines from the beamformer are compared, kernel by
+kernel, with the same lines of a stored reference frame. Each kernel yields a
+displacement in 1/64 sample and a peak normalized correlation. Four tracking
+engines form the lag sums, and a shared unit at the top normalizes them, finds
+and refines the peak, and keeps the previous estimate of every kernel as the
+center of the next search.
+
+The block is built in IHP SG13G2 for 115 MHz at the slow corner. Each engine
+(``ste_engine``) is hardened once and placed four times in the top
+(``lombok_ste``). The reference store uses the 512x32 single-port SRAM, since the
+memory release in use no longer offers the 512x64.
+
+The ports, registers, result word and reset behaviour are given in the
+interface chapter. This chapter gives the function, the arithmetic to the bit,
+the structure, the clocking and the floorplan.
+
+Frames, kernels and lags
+------------------------
+
+A frame has 32 lines of 512 signed 16-bit samples. An ensemble is one reference
+frame followed by tracking frames. Line ``L`` belongs to engine ``L mod 4``,
+which numbers it ``L div 4`` among its own eight lines.
+
+A line has 32 kernels. Kernel ``k`` covers samples ``16k`` to ``16k + 31``. A
+sample index outside 0 to 511 reads as zero, in tracking and reference data
+alike, so kernel 31 sees 16 real samples and 16 zeros.
+
+Kernel ``k`` is searched over the 12 lags ``d = c - 6 + j`` for window positions
+``j`` = 0 to 11, where ``c`` is the kernel's center. In the first tracking frame
+of an ensemble ``c`` is 0 and the prior table is not read. In later frames ``c``
+is the value that the previous tracking frame wrote for the same line and
+kernel. With tracking samples ``t`` and reference samples ``r``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - sum
+     - definition
+     - width
+   * - cross product ``C(d)``
+     - sum over i = 0..31 of ``t[16k+i] * r[16k+i+d]``
+     - 37 bits, signed
+   * - reference energy ``Er(d)``
+     - sum over i = 0..31 of ``r[16k+i+d]^2``
+     - 36 bits, unsigned
+   * - tracking energy ``Et``
+     - sum over i = 0..31 of ``t[16k+i]^2``
+     - 36 bits, unsigned
+
+The widths hold the extreme case of 32 products of -32768 by -32768.
+
+Estimate arithmetic
+-------------------
+
+All quantities below are integers. ``>>`` is an arithmetic shift right (floor
+division by a power of two) and ``<<`` a shift left. ``round(v)`` is
+``floor(v + 1/2)``. The reference model in ``model/ste_model.py`` implements
+exactly these steps, and the RTL must give the same bits.
+
+Energy normalization
+~~~~~~~~~~~~~~~~~~~~
+
+For an energy ``E`` > 0 of 36 bits, let ``z`` be its number of leading zeros in
+36 bits and ``s = z >> 1``. Then ``M = E << 2s`` lies in [2^34, 2^36), and
+``m = M >> 20`` lies in [2^14, 2^16). ``m / 2^16`` is a mantissa ``x`` in
+[0.25, 1) with ``E = x * 2^36 / 4^s``.
+
+The reciprocal square root of ``x`` is seeded from a 48-entry table and refined
+by one Newton-Raphson step:
+
+.. code-block:: text
+
+   i = m >> 10                                   (16 to 63)
+   T = round(2^16 * sqrt(64 / (i + 0.5)))        table entry, 17 bits
+   q = (T * T) >> 16
+   p = (m * q) >> 16
+   u = 3 * 2^16 - p
+   y = (T * u) >> 17                             about 2^16 / sqrt(x)
+
+The result of the normalization is the pair ``(s, y)``.
+
+Normalized correlation
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each window position with ``Et`` > 0 and ``Er(d)`` > 0, with ``(st, yt)`` and
+``(sr, yr)`` the normalizations of ``Et`` and ``Er(d)``:
+
+.. code-block:: text
+
+   P   = (yt * yr) >> 16
+   Cs  = C(d) << (st + sr)          exact in 37 bits
+   Ch  = Cs >> 20                   17 bits, signed
+   rho = (Ch * P) >> 18             18 bits, signed, 2^14 stands for 1.0
+
+``Cs`` cannot overflow, because ``C(d)^2 <= Et * Er(d)`` for integer sums over
+the same samples, so ``|Cs| <= sqrt(Mt * Mr) < 2^36``. When ``Et`` or ``Er(d)`` is
+0, ``rho(d)`` is 0.
+
+Peak, validity and refinement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak ``j*`` is the window position with the largest ``rho``. Ties go to the
+position nearest the center (smallest ``|j - 6|``), then to the lower position.
+
+The estimate is invalid when ``Et`` is 0, when ``Er(d)`` is 0 for all 12 lags, or
+when ``rho(j*)`` is not positive. An invalid estimate reports a displacement of
+``64c``, a correlation of 0, flag 0 set and flag 1 clear, and its new center is
+``c``. Flag 2 and the line field are set as for a valid estimate.
+
+For a valid estimate with ``j*`` equal to 0 or 11, the refinement ``q`` is 0 and
+flag 1 (peak at the window edge) is set. Otherwise, with ``a = rho(j*-1)``,
+``b = rho(j*)`` and ``e = rho(j*+1)``, the parabola through the three points has
+its vertex at ``delta = (a - e) / (2 (a - 2b + e))``, and ``q = round(64 delta)``
+is computed with a table-seeded Newton-Raphson divide:
+
+.. code-block:: text
+
+   D  = 2 * (2b - a - e)            0 <= D <= 2^20; q = 0 if D = 0
+   N  = a - e
+   s  = 20 - msb(D)                 msb(D) = floor(log2(D))
+   Dn = D << s                      in [2^20, 2^21)
+   i  = (Dn >> 14) & 63
+   R0 = round(2^24 / (129 + 2i))    table entry, 17 bits
+   f  = (Dn * R0) >> 21
+   g  = 2^17 - f
+   R1 = (R0 * g) >> 16              about 2^37 / Dn
+   q  = (-N * R1 + 2^(30-s)) >> (31-s)
+   q  = min(32, max(-32, q))
+
+Since ``b`` is the largest of the three, ``|delta|`` is at most 1/2, and the
+clamp only absorbs the error of the divide.
+
+Outputs of an estimate
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - output
+     - value for a valid estimate
+   * - displacement
+     - ``64 (c + j* - 6) + q``, 16 bits signed
+   * - correlation
+     - ``min(255, (255 * rho(j*) + 2^13) >> 14)``
+   * - new center
+     - ``min(127, max(-128, (displacement + 32) >> 6))``
+   * - flags
+     - bit 2 for kernel 0, bit 1 for a peak at position 0 or 11, bit 0 clear
+
+Intermediate values stay in these ranges, which the model checks: ``y`` from
+65,535 to 131,026 (17 bits), ``P`` up to 261,960 (18 bits), ``R1`` from 65,535
+to 131,064 (17 bits), and ``f`` between 65,028 and 66,044.
+
+A center can move by at most 6 samples from one tracking frame to the next,
+because the search covers lags ``c - 6`` to ``c + 5``.
+
+Prior table
+~~~~~~~~~~~
+
+The prior table is one RM_IHPSG13_1P_256x32_c2_bm_bist. The center of kernel
+``k`` of line ``L`` is byte ``k mod 4`` (bits ``8(k mod 4) + 7`` to
+``8(k mod 4)``) of word ``8L + (k div 4)``, written alone by bit mask. Every
+estimate writes its new center, invalid ones included. An invalid estimate
+therefore writes the center that its own search used, which is 0 in the first
+tracking frame, and no stale value from an earlier ensemble survives into the
+second tracking frame.
+
+The table is never cleared and is not reset. The first tracking frame of an
+ensemble does not read it, so its contents after power-up or after an earlier
+ensemble never reach a result. A later frame reads a center 256 kernels of its
+engine after that center was written. The pipeline between an engine's request
+and the table write holds at most a dozen estimates of one engine, and an
+engine stalls when the pipeline is full, so the write always comes first.
+
+Engine
+------
+
+The engine receives one line at a time, since the four lines in flight belong to
+four engines. It stores a reference frame, and for each kernel of a tracking
+frame it forms the 12 lag sums with ``N`` lanes, ``N`` being the package
+parameter ``LANES`` (3, 4 or 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - ``ste_ingress``
+     - port flip-flops, input buffer of 8 beats, routing of beats to the store or
+       the kernel buffer, registered ``in_ready``
+   * - ``ste_ref_store``
+     - four ``ste_sram_512x32`` banks forming 512 words of 128 bits, with output
+       capture flip-flops at each macro
+   * - ``ste_kernel_buffer``
+     - 48 tracking samples (three hops of 16) in flip-flops, read two samples a
+       cycle
+   * - ``ste_sequencer``
+     - kernel and pass schedule, center requests, store addresses, tracking
+       energy
+   * - ``ste_ref_window``
+     - store words aligned to the pass start, zero fill outside the line, taps for
+       every lane
+   * - ``ste_lane``
+     - two radix-4 Booth products and two squares a cycle, cross and energy
+       accumulators
+   * - ``ste_sum_output``
+     - double buffer of the lag sums, sent two lags a beat
+
+Reference store
+~~~~~~~~~~~~~~~
+
+The store word at address ``{line[2:0], w[5:0]}`` holds samples ``8w`` to
+``8w + 7`` of one of the engine's lines, so ``w`` is ``sample[8:3]``. Bank ``m``
+holds bits ``32m + 31`` to ``32m``, that is samples ``8w + 2m`` (bits 15:0) and
+``8w + 2m + 1``. The width
+split needs no multiplexer in the read path and keeps each macro 416.64 um wide.
+A reference frame writes one word per four beats of a line, and every bank
+writes at the same address.
+
+A word reaches the lanes three cycles after its address is issued. The address
+flip-flops drive the macros in cycle 1, each macro's data is captured by the
+``dout_q`` flip-flops beside its pins in cycle 2, and the captured word is loaded
+into the window in cycle 3. The store is single-port: reads and writes never
+meet, because an engine takes no reference beat while any kernel of an earlier
+frame is still in progress.
+
+Passes and cadence
+~~~~~~~~~~~~~~~~~~
+
+A lane computes one lag at a time, two samples a cycle, so a lag takes 16 cycles.
+The lanes take the 12 lags in ``12 / N`` passes, lane ``l`` of pass ``p`` working on
+window position ``pN + l``. For a pass starting at lag ``d0 = c - 6 + pN``, the
+lanes need reference samples ``16k + d0`` to ``16k + d0 + 31 + N``, which lie in
+at most six store words. The sequencer reads the next pass's words while the
+current pass runs, so passes, kernels and lines follow each other with no idle
+cycle, and an engine gives one estimate every ``192 / N`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 25 25 20
+
+   * - LANES
+     - cycles per estimate
+     - tracking frame
+     - input need per engine
+     - link offer per engine
+   * - 3
+     - 64
+     - 16,384 cycles
+     - 1 beat per 8 cycles
+     - 1 beat per 4 cycles
+   * - 4
+     - 48
+     - 12,288 cycles
+     - 1 beat per 6 cycles
+     - 1 beat per 4 cycles
+   * - 6
+     - 32
+     - 8,192 cycles
+     - 1 beat per 4 cycles
+     - 1 beat per 4 cycles
+
+The kernel buffer receives the next hop while the current kernel is searched.
+At a line change it holds the last hop of the old line and the first two hops of
+the new one. Kernel 31 needs only the first hop of its last 32 samples, and the
+sequencer supplies zeros for the rest. The engine requests the center of its
+next kernel one kernel ahead.
+
+The tracking energy of a kernel is formed by the sequencer from the kernel
+buffer while the kernel's first pass runs.
+
+Shared unit
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - ``ste_link_ingress``
+     - port flip-flops at the west edge, registered ``bf_ready``, skid buffer,
+       beat count and tag check, demultiplexer by ``line mod 4``, two register
+       stages of distribution to the engines
+   * - ``ste_sum_arbiter``
+     - round-robin over the four engines' sum streams, whole kernels at a time
+   * - ``ste_normalizer``
+     - two identical pipes, one window position each per cycle
+   * - ``ste_peak_fit``
+     - peak over 12 positions, queue of four estimates, divide, result word and
+       new center
+   * - ``ste_center_server``
+     - center requests and writes on the prior table
+   * - ``ste_result_egress``
+     - result FIFO and port flip-flops at the east edge
+   * - ``ste_register_file``
+     - AHB-Lite slave and registers, in the fabric domain
+   * - ``ste_control_sync``, ``ste_status_sync``
+     - handshake crossings of the control and status sets
+
+The engines end their passes within a few cycles of each other, so lag sums,
+and then whole estimates, arrive in bursts of four. Two normalizer pipes take two
+positions a cycle against a need of ``N / 4`` (1.5 at 6 lanes). The divide takes
+a new estimate every 7 cycles or less from a queue of four, so the four
+estimates of one kernel period (32 cycles at 6 lanes) are done before the next
+four arrive. The top's units are sized for 6 lanes whatever ``LANES`` is.
+
+A stall propagates back from the result stream: a full result FIFO stops the
+fit, the normalizer and the arbiter, a full sum buffer stops an engine's lanes,
+and a full kernel buffer lowers ``in_ready`` and then ``bf_ready``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 25 45
+
+   * - clock
+     - period
+     - uncertainty (hold, setup)
+     - domain
+   * - ``clk``
+     - 8.695 ns
+     - 0.05, 0.26 ns
+     - engines, link, shared unit, results
+   * - ``hclk``
+     - 20 ns
+     - 0.05, 0.60 ns
+     - register file, asynchronous to ``clk``
+
+Both clocks run at 40 ns in mode ``shift``. Mode ``func`` holds ``scan_en`` and
+``test_mode`` at 0. Each domain has its own scan chains, and no chain ends on a
+synchronizer's first stage. Registers with an enable are clock gated by
+sg13g2_slgcp_1 behind the wrapper ``ste_clock_gate``, with ``scan_en`` on its test
+enable. Each reset is asserted asynchronously and released by ``ste_reset_sync``,
+which ``test_mode`` bypasses.
+
+Register handshakes
+~~~~~~~~~~~~~~~~~~~
+
+All registers live in the fabric domain, and every AHB transfer completes
+without waiting for the core clock. The control set (``ENABLE`` and the start
+request) crosses to the core by a four-phase request and acknowledge handshake,
+and the status set (ingress state, tag error count, frame count, estimate count)
+crosses back the same way. Both directions send continuously: as soon as one
+transfer has been acknowledged and the acknowledge has fallen, the next one
+starts. After either reset ends, both sides therefore exchange their values
+within a few cycles without any special sequence.
+
+Each direction sends from a holding copy that has no reset. The copy is loaded
+only when the sender is out of reset, its request is low and its synchronized
+acknowledge is low. The acknowledge synchronizer resets to 1, so after a reset
+the sender waits until it has seen the receiver's real acknowledge low. Together
+with the minimum reset lengths in the interface chapter, this keeps the copy
+unchanged while the other side may still capture it.
+
+The start request is set in the fabric by a write that changes ``ENABLE`` from
+0 to 1, travels in every control set until a set that carried it is
+acknowledged, and is then cleared. The core acts on each control set as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - control set received
+     - core action
+   * - ``ENABLE`` 0
+     - clear the engines and the top's core logic if not idle, then idle
+   * - ``ENABLE`` 1 with the start request
+     - clear, reset the status counters, arm the ingress
+   * - ``ENABLE`` 1, no start, ingress idle
+     - seek (the first set after a core reset, or a start that was lost)
+   * - ``ENABLE`` 1, no start, otherwise
+     - no change
+
+Ingress states
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - state
+     - ``bf_ready``
+     - beats
+   * - reset
+     - 0
+     - none taken until the first control set after ``rst_n`` has arrived
+   * - idle
+     - 1
+     - discarded
+   * - armed
+     - 1
+     - the next beat starts an ensemble if it is line 0 of a frame with tag 0,
+       else the ingress seeks and discards it
+   * - seeking
+     - 1
+     - discarded until a beat of tag 0 and line 0 follows a beat of another tag,
+       which starts an ensemble
+   * - running
+     - as the engines allow
+     - counted, checked and sent to the engines
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine is a rectangle of 1.4 to 1. Its four macros sit in its corners, the
+northern two in R0 and the southern two in MX, so that all macro pins face the
+central band of logic. The ``dout_q`` flip-flops sit at each macro's pins. The
+signal pins are on the south edge, between the southern macros. The engine
+routes on Metal1 to Metal5, with a Metal5 and TopMetal1 grid, Metal5 straps
+across the macros' Metal4 supply pins, and supply pins on TopMetal1.
+
+Top
+~~~
+
+The engines stand in two rows, ``u_engine0`` and ``u_engine1`` in the north and
+``u_engine2`` and ``u_engine3`` mirrored in the south, so that all engine pins
+face a horizontal spine between the rows. The spine holds all top logic and the
+prior table, ordered from west to east as the data flows: link ingress,
+arbiter, normalizer, peak and fit with the table in the middle, and result
+egress. The register file sits in the middle of the spine and is reached from
+the north edge through the channel between ``u_engine0`` and ``u_engine1``,
+whose pins are placed on Metal2 and Metal4. The channels between the engines of
+a row are plain routing channels of at most 40 um. The top routes up to
+TopMetal1, with TopMetal1 straps over the spine, Metal5 straps across the
+table's supply pins and a TopMetal2 grid over the whole block, joined to the
+engines' TopMetal1 pins.
+
+The ``clk`` pin is on the west edge beside the link. The link's port flip-flops
+take a short, early branch of the clock tree and are clocked apart for pin
+timing, because the link budget counts from the clock pin.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - item
+     - budget
+     - how it is met
+   * - link input and output
+     - 5.65 ns outside, so 3.05 ns inside from the ``clk`` pin
+     - port flip-flops within 100 um of the pins on an early clock branch,
+       ``bf_ready`` straight from a flip-flop
+   * - result stream
+     - 3.9 ns each way from the mean clock arrival
+     - port flip-flops at the east edge
+   * - register port
+     - 8.0 ns each way of 20 ns
+     - one register stage in the spine, about 1 mm of wire
+   * - store read
+     - 6.45 ns access, 6.77 ns with 5% OCV, 0.26 ns uncertainty
+     - ``dout_q`` at the macro pins, about 1.2 ns left for wire and skew after
+       the scan flip-flop's setup and clock OCV
+   * - prior table read
+     - 5.1 ns access, 5.4 ns with OCV
+     - one cycle
+   * - static IR drop
+     - 3% per rail
+     - 1.5% in each engine and 1.5% at the top
+
+Memory map for memory test
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_engine<e>/u_store/u_bank<m>/u_macro`` (e = 0 to 3, m = 0 to 3)
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - reference samples ``8w + 2m`` and ``8w + 2m + 1`` of engine ``e``'s
+       lines, address ``{line[2:0], w[5:0]}``, 0 to 511
+   * - ``u_prior_table/u_macro``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - centers, address ``8L + k div 4``, 0 to 255, byte ``k mod 4``
+
+Each macro's BIST port is tied off (``A_BIST_EN`` at 0) and ``A_DLY`` is tied
+to 1 as the macro's datasheet asks.

@@ -1,0 +1,91 @@
+{
+  "top": "ste_engine",
+  "files": [
+    "rtl/ste_pkg.sv",
+    "rtl/ste_clock_gate.sv",
+    "rtl/ste_reset_sync.sv",
+    "rtl/ste_booth_mult.sv",
+    "rtl/ste_prefix_adder.sv",
+    "rtl/ste_square_sum.sv",
+    "rtl/ste_sram_512x32.sv",
+    "rtl/ste_ingress.sv",
+    "rtl/ste_ref_store.sv",
+    "rtl/ste_kernel_buffer.sv",
+    "rtl/ste_sequencer.sv",
+    "rtl/ste_ref_window.sv",
+    "rtl/ste_lane.sv",
+    "rtl/ste_sum_output.sv",
+    "rtl/ste_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "lombok_ste_tb",
+    "files": [
+      "rtl/ste_sync.sv",
+      "rtl/ste_fifo.sv",
+      "rtl/ste_sram_256x32.sv",
+      "rtl/ste_control_sync.sv",
+      "rtl/ste_status_sync.sv",
+      "rtl/ste_register_file.sv",
+      "rtl/ste_core_control.sv",
+      "rtl/ste_link_ingress.sv",
+      "rtl/ste_sum_arbiter.sv",
+      "rtl/ste_rsqrt.sv",
+      "rtl/ste_normalizer.sv",
+      "rtl/ste_divide.sv",
+      "rtl/ste_peak_fit.sv",
+      "rtl/ste_center_server.sv",
+      "rtl/ste_result_egress.sv",
+      "rtl/lombok_ste.sv",
+      "tb/lombok_ste_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=ensembles",
+      "+test=core_reset_ref",
+      "+test=core_reset_track",
+      "+test=blanked",
+      "+test=resets +seed=3",
+      "+test=fabric_reset",
+      "+test=tags",
+      "+test=hold_results",
+      "+test=registers"
+    ],
+    "instance": "dut.u_engine0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ste_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ste_engine/config.mk",
+    "sdc": [
+      "constraints/ste_engine_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

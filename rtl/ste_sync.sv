@@ -1,0 +1,23 @@
+module ste_sync #(
+  parameter int WIDTH = 1,
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_q <= {WIDTH{RESET_VALUE}};
+      q <= {WIDTH{RESET_VALUE}};
+    end else begin
+      meta_q <= d;
+      q <= meta_q;
+    end
+  end
+
+endmodule

@@ -1,0 +1,52 @@
+Trial synthesis of the engine at 3, 4 and 6 lanes
+==================================================
+
+The engine was synthesized with the flow's settings (hierarchical Yosys,
+``ABC_AREA = 1``, slow corner Liberty) from the RTL of commit 12cf917 with only
+``LANES`` changed in ``ste_pkg``. Cells are counted in ``1_2_yosys.v`` with and
+without the ``sg13g2_buf_*`` cells that ``REMOVE_ABC_BUFFERS`` takes out before
+the floorplan. Area is Yosys's figure and includes the four 512x32 macros
+(79,720 um2 each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - buffers
+     - cells without buffers
+     - flip-flops
+     - area (um2)
+   * - 3
+     - 43,087
+     - 2,370
+     - 40,717
+     - 4,146
+     - 873,519
+   * - 4
+     - 49,818
+     - 2,392
+     - 47,426
+     - 4,460
+     - 949,927
+   * - 6
+     - 73,889
+     - 3,992
+     - 69,897
+     - 5,391
+     - 1,199,655
+
+Each lane costs about 6,700 cells. Its four 16 by 16 Booth multipliers (two
+cross products and two squares) map to about 1,375 cells each, because the
+timing-driven ABC script builds the Wallace tree from two-input cells. The
+rest of the engine (store, kernel buffer, window, sequencer with the tracking
+energy, sum output) is about 20,600 cells.
+
+Decision: ``LANES`` is 3, the count nearest the estimate of 18,000 cells an
+engine. Every count is over the estimate, by 2.3 times at 3 lanes. The
+estimate cadence at 3 lanes is 64 cycles, a tracking frame takes 16,384 cycles
+and the engines need one beat in 8 cycles of the link's one in 4.
+
+Not done: no synthesis with ``ABC_AREA = 0``, which the flow's notes give as
+smaller but slower, and no restructuring of the lanes to share squares between
+neighbouring lanes.

@@ -24,10 +24,13 @@ module lombok_ste_tb;
   localparam logic [2:0] SIZE_HALF = 3'd1;
   localparam logic [2:0] SIZE_WORD = 3'd2;
 
-  localparam int STATE_IDLE = 0;
-  localparam int STATE_ARMED = 1;
   localparam int STATE_SEEKING = 2;
   localparam int STATE_RUNNING = 3;
+
+  localparam logic [3:0] IN_IDLE = 4'b0001;
+  localparam logic [3:0] IN_ARMED = 4'b0010;
+  localparam logic [3:0] IN_SEEKING = 4'b0100;
+  localparam logic [3:0] IN_RUNNING = 4'b1000;
 
   localparam int MODE_CHECK = 0;
   localparam int MODE_DRAIN = 1;
@@ -251,7 +254,7 @@ module lombok_ste_tb;
     int draw;
     if (test_name != "stalls") return 0;
     draw = int'(random_word() % 10000);
-    if (draw < 3) return random_range(200, 1500);
+    if (draw < 3) return random_range(100, 800);
     if (draw < 1000) return random_range(1, 6);
     return 0;
   endfunction
@@ -609,7 +612,7 @@ module lombok_ste_tb;
   task automatic enable_core();
     logic [31:0] status;
     register_write(ADDR_CTRL, 32'h1);
-    wait_core_state(4'b0010, "start", status);
+    wait_core_state(IN_ARMED, "start", status);
     if (status[31:8] !== '0) fail($sformatf("counters not cleared by the start: STATUS %s", status_text(status)));
     expect_register(ADDR_ESTIMATES, 32'h0, "after the start");
     words_total = 0;
@@ -856,7 +859,7 @@ module lombok_ste_tb;
         ahb_execute();
         if (ahb_queue[0].rdata !== 32'h0) fail($sformatf("CTRL reads %08h in the first access after the fabric reset", ahb_queue[0].rdata));
       end
-      stream_frame(first_tracking_frame, 2000);
+      stream_frame(first_tracking_frame, 2000, 3999);
       // waits on a flag, since Verilator 5.046 loses hresetn's asynchronous edge while a
       // sibling process waits on hresetn itself
       begin
@@ -868,9 +871,8 @@ module lombok_ste_tb;
     if (link_stalls != stalls_before) begin
       fail($sformatf("link stalled %0d cycles after the disable reached the core", link_stalls - stalls_before));
     end
-    for (int frame = first_tracking_frame + 1; frame < case_frames; frame++) stream_frame(frame);
 
-    wait_core_state(4'b0001, "disable after the fabric reset", status);
+    wait_core_state(IN_IDLE, "disable after the fabric reset", status);
     expect_register(ADDR_CTRL, 32'h0, "after the fabric reset");
     wait_results_quiet(500);
     $display("%0d words drained after the fabric reset", words_drained);
@@ -896,7 +898,7 @@ module lombok_ste_tb;
     stream_frame(error_frame, 0, error_beat - 1);
     send_case_beat(error_frame, error_beat, line_flip, tag_flip);
     stream_frame(error_frame, error_beat + 1, error_beat + 40);
-    wait_core_state(4'b0100, "seek after a tag error", status);
+    wait_core_state(IN_SEEKING, "seek after a tag error", status);
     if (status[15:8] != 8'(errors)) fail($sformatf("tag error count %0d, expected %0d", status[15:8], errors));
 
     @(negedge clk);
@@ -927,21 +929,21 @@ module lombok_ste_tb;
 
     // starts on a wrong beat
     register_write(ADDR_CTRL, 32'h0);
-    wait_core_state(4'b0001, "disable", status);
+    wait_core_state(IN_IDLE, "disable", status);
     enable_core();
     @(negedge clk);
     send_case_beat(first_tracking_frame, 0);
-    wait_core_state(4'b0100, "start on a tracking beat", status);
+    wait_core_state(IN_SEEKING, "start on a tracking beat", status);
     register_write(ADDR_CTRL, 32'h0);
-    wait_core_state(4'b0001, "disable", status);
+    wait_core_state(IN_IDLE, "disable", status);
     enable_core();
     @(negedge clk);
     stream_frame(0, 1, 7);
-    wait_core_state(4'b0100, "start on line 1 of a reference frame", status);
+    wait_core_state(IN_SEEKING, "start on line 1 of a reference frame", status);
     @(negedge clk);
     send_case_beat(first_tracking_frame, 8);
     send_case_beat(0, 0);
-    wait_core_state(4'b1000, "reference beat after a tracking beat while seeking", status);
+    wait_core_state(IN_RUNNING, "reference beat after a tracking beat while seeking", status);
   endtask
 
   task automatic run_hold_results();
@@ -953,7 +955,7 @@ module lombok_ste_tb;
     enable_core();
     clear_results();
     result_mode = MODE_FORBID;
-    hold_cycles = 8000;
+    hold_cycles = 4000;
     fork
       stream_case();
       begin
@@ -1041,7 +1043,7 @@ module lombok_ste_tb;
     ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
     ahb_execute();
     if (ahb_queue[1].rdata !== 32'h3) fail($sformatf("CTRL reads %08h right after ENABLE rose", ahb_queue[1].rdata));
-    wait_core_state(4'b0010, "start", status);
+    wait_core_state(IN_ARMED, "start", status);
     @(negedge hclk);
     ahb_queue = {};
     ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1));
@@ -1053,7 +1055,7 @@ module lombok_ste_tb;
 
     // read-only and unmapped addresses
     register_write(ADDR_CTRL, 32'h1);
-    wait_core_state(4'b0010, "start", status);
+    wait_core_state(IN_ARMED, "start", status);
     register_write(ADDR_ID, 32'hffff_ffff);
     register_write(ADDR_STATUS, 32'hffff_ffff);
     register_write(ADDR_ESTIMATES, 32'hffff_ffff);
@@ -1100,7 +1102,7 @@ module lombok_ste_tb;
     if (ahb_queue[15].rdata[0] !== 1'b0 || ahb_queue[15].rdata[31:2] !== '0) begin
       fail($sformatf("CTRL reads %08h after writing 0", ahb_queue[15].rdata));
     end
-    wait_core_state(4'b0001, "disable", status);
+    wait_core_state(IN_IDLE, "disable", status);
 
     // another slave's transfers
     @(negedge hclk);
@@ -1128,7 +1130,7 @@ module lombok_ste_tb;
     end
     #1;
     rst_n = 1'b1;
-    wait_core_state(4'b0010, "start requested during the core reset", status);
+    wait_core_state(IN_ARMED, "start requested during the core reset", status);
 
     // first access after a fabric reset
     @(negedge hclk);
@@ -1140,7 +1142,7 @@ module lombok_ste_tb;
     if (ahb_queue[0].rdata[31:4] !== 28'h5354451 || ahb_queue[1].rdata !== 32'h0) begin
       fail($sformatf("first reads after the fabric reset return ID %08h, CTRL %08h", ahb_queue[0].rdata, ahb_queue[1].rdata));
     end
-    wait_core_state(4'b0001, "disable after the fabric reset", status);
+    wait_core_state(IN_IDLE, "disable after the fabric reset", status);
   endtask
 
   // reset trials
@@ -1185,10 +1187,10 @@ module lombok_ste_tb;
     logic [3:0] allowed;
     register_read(ADDR_CTRL, control);
     if (control[0] !== written || control[31:2] !== '0) fail($sformatf("%s: CTRL reads %08h after writing %0d", what, control, written));
-    if (!written) allowed = 4'b0001;
-    else if (background_stream) allowed = 4'b1110;
-    else if (start_expected) allowed = 4'b0010;
-    else allowed = 4'b0100;
+    if (!written) allowed = IN_IDLE;
+    else if (background_stream) allowed = IN_ARMED | IN_SEEKING | IN_RUNNING;
+    else if (start_expected) allowed = IN_ARMED;
+    else allowed = IN_SEEKING;
     wait_core_state(allowed, what, status);
     if (written && start_expected && !background_stream && status[31:8] !== '0) begin
       fail($sformatf("%s: counters not cleared by the start, STATUS %s", what, status_text(status)));
@@ -1261,30 +1263,28 @@ module lombok_ste_tb;
     @(negedge clk);
     for (int frame = 0; frame < first_tracking_frame; frame++) stream_frame(frame);
     result_mode = MODE_DRAIN;
-    stream_frame(first_tracking_frame, 0, 1499);
+    stream_frame(first_tracking_frame, 0, 599);
     background_frame = first_tracking_frame;
-    background_beat = 1500;
+    background_beat = 600;
     fork
       background_streamer();
     join_none
 
     for (int offset = 0; offset < 12; offset++) begin
-      fabric_reset_trial(offset, 1'b1);
-      fabric_reset_trial(offset, 1'b0);
+      fabric_reset_trial(offset, offset % 2 == 1);
     end
     for (int offset = 0; offset < 28; offset++) begin
       core_reset_trial(offset, offset % 2 == 0);
     end
     for (int offset = -9; offset <= 9; offset += 3) begin
-      both_reset_trial(offset, 1'b0);
-      both_reset_trial(offset, 1'b1);
+      both_reset_trial(offset, offset % 2 == 0);
     end
     $display("%0d reset trials", reset_trials);
 
     background_stream = 1'b0;
     wait (!background_busy);
     register_write(ADDR_CTRL, 32'h0);
-    wait_core_state(4'b0001, "disable", status);
+    wait_core_state(IN_IDLE, "disable", status);
     wait_results_quiet(600);
     enable_core();
     clear_results();

@@ -71,11 +71,12 @@ module ste_engine
   logic                   load_select;
   logic [1:0]             load_offset;
   logic                   load_zero;
-  logic                   tap_select;
+  logic [LANES:0]         tap_select;
   logic [LANES:0][15:0]   taps;
   logic                   lane_load;
   logic                   lane_accumulate;
   logic                   lane_first;
+  logic                   lane_finish;
   logic [LANES-1:0][36:0] cross_products;
   logic [LANES-1:0][35:0] energies;
   logic                   sum_room;
@@ -197,6 +198,7 @@ module ste_engine
     .lane_load(lane_load),
     .lane_accumulate(lane_accumulate),
     .lane_first(lane_first),
+    .lane_finish(lane_finish),
     .sum_room(sum_room),
     .sum_reserve(sum_reserve),
     .result_valid(result_valid),
@@ -228,6 +230,7 @@ module ste_engine
       .load(lane_load),
       .accumulate(lane_accumulate),
       .first(lane_first),
+      .finish(lane_finish),
       .track0(track[15:0]),
       .track1(track[31:16]),
       .reference0(taps[l]),

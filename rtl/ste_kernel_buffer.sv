@@ -23,13 +23,16 @@ module ste_kernel_buffer (
   output logic [31:0]      track
 );
 
-  logic [1:0]  allocate_slot;
-  logic [1:0]  fill_slot;
-  logic [1:0]  write_slot;
-  logic        hop_start;
-  logic        write;
-  logic [31:0] beat_data [3][8];
-  logic        track_clk;
+  logic [1:0]        allocate_slot;
+  logic [1:0]        fill_slot;
+  logic [1:0]        write_slot;
+  logic              hop_start;
+  logic              write;
+  logic [31:0]       beat_data [3][8];
+  logic [2:0][7:0]   select_next;
+  logic [2:0][7:0]   read_select;
+  logic [23:0][31:0] selected;
+  logic              read_clk;
 
   // a hop starts on beat 0 and needs a free slot, the rest follow into the same slot
   assign hop_start = write_beat[2:0] == 3'd0;
@@ -110,16 +113,31 @@ module ste_kernel_buffer (
     end
   end
 
-  // two samples a cycle for the lanes
-  ste_clock_gate u_track_gate (
+  // read selects, one flip-flop for each stored beat and none set for a zero read
+  for (genvar s = 0; s < 3; s++) begin : g_select
+    for (genvar b = 0; b < 8; b++) begin : g_beat
+      assign select_next[s][b] = ~read_zero & (read_slot == s[1:0]) & (read_beat == b[2:0]);
+      assign selected[8*s+b] = {32{read_select[s][b]}} & beat_data[s][b];
+    end
+  end
+
+  ste_clock_gate u_read_gate (
     .clk(clk),
     .enable(read_enable),
     .scan_en(scan_en),
-    .gated_clk(track_clk)
+    .gated_clk(read_clk)
   );
 
-  always_ff @(posedge track_clk) begin
-    track <= read_zero ? '0 : beat_data[read_slot][read_beat];
+  always_ff @(posedge read_clk) begin
+    read_select <= select_next;
+  end
+
+  // two samples a cycle, registered by each lane
+  always_comb begin
+    track = '0;
+    for (int i = 0; i < 24; i++) begin
+      track = track | selected[i];
+    end
   end
 
 endmodule

@@ -4,6 +4,7 @@ module ste_lane (
   input  logic               load,
   input  logic               accumulate,
   input  logic               first,
+  input  logic               finish,
   input  logic signed [15:0] track0,
   input  logic signed [15:0] track1,
   input  logic signed [15:0] reference0,
@@ -12,38 +13,73 @@ module ste_lane (
   output logic [35:0]        energy
 );
 
-  logic [36:0] product0_sum;
-  logic [36:0] product0_carry;
-  logic [36:0] product1_sum;
-  logic [36:0] product1_carry;
-  logic [36:0] partial_sum;
-  logic [36:0] partial_carry;
-  logic [36:0] pair_sum;
-  logic [36:0] pair_carry;
-  logic [36:0] pair_sum_q;
-  logic [36:0] pair_carry_q;
-  logic [36:0] held_sum;
-  logic [36:0] held_carry;
-  logic [36:0] merge_sum;
-  logic [36:0] merge_carry;
-  logic [36:0] total_sum;
-  logic [36:0] total_carry;
-  logic [36:0] total_sum_q;
-  logic [36:0] total_carry_q;
-  logic        pair_clk;
-  logic        total_clk;
+  logic               input_clk;
+  logic signed [15:0] track0_q;
+  logic signed [15:0] track1_q;
+  logic signed [15:0] reference0_q;
+  logic signed [15:0] reference1_q;
+  logic               load_q;
+  logic               accumulate_q;
+  logic               first_q;
+  logic               finish_q;
+  logic [36:0]        product0_sum;
+  logic [36:0]        product0_carry;
+  logic [36:0]        product1_sum;
+  logic [36:0]        product1_carry;
+  logic [36:0]        partial_sum;
+  logic [36:0]        partial_carry;
+  logic [36:0]        pair_sum;
+  logic [36:0]        pair_carry;
+  logic [36:0]        pair_sum_q;
+  logic [36:0]        pair_carry_q;
+  logic [36:0]        held_sum;
+  logic [36:0]        held_carry;
+  logic [36:0]        merge_sum;
+  logic [36:0]        merge_carry;
+  logic [36:0]        total_sum;
+  logic [36:0]        total_carry;
+  logic [36:0]        total_sum_q;
+  logic [36:0]        total_carry_q;
+  logic [36:0]        cross_total;
+  logic [35:0]        energy_total;
+  logic               pair_clk;
+  logic               total_clk;
+  logic               result_clk;
+
+  // input flip-flops beside the multipliers
+  ste_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(load),
+    .scan_en(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    track0_q <= track0;
+    track1_q <= track1;
+    reference0_q <= reference0;
+    reference1_q <= reference1;
+  end
+
+  // control, registered with the inputs
+  always_ff @(posedge clk) begin
+    load_q <= load;
+    accumulate_q <= accumulate;
+    first_q <= first;
+    finish_q <= finish;
+  end
 
   // cross products, exact at the width of the sum
   ste_booth_mult #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(37)) u_product0 (
-    .a(track0),
-    .b(reference0),
+    .a(track0_q),
+    .b(reference0_q),
     .sum(product0_sum),
     .carry(product0_carry)
   );
 
   ste_booth_mult #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(37)) u_product1 (
-    .a(track1),
-    .b(reference1),
+    .a(track1_q),
+    .b(reference1_q),
     .sum(product1_sum),
     .carry(product1_carry)
   );
@@ -56,7 +92,7 @@ module ste_lane (
 
   ste_clock_gate u_pair_gate (
     .clk(clk),
-    .enable(load),
+    .enable(load_q),
     .scan_en(scan_en),
     .gated_clk(pair_clk)
   );
@@ -67,8 +103,8 @@ module ste_lane (
   end
 
   // carry-save accumulator
-  assign held_sum = first ? '0 : total_sum_q;
-  assign held_carry = first ? '0 : total_carry_q;
+  assign held_sum = first_q ? '0 : total_sum_q;
+  assign held_carry = first_q ? '0 : total_carry_q;
   assign merge_sum = held_sum ^ held_carry ^ pair_sum_q;
   assign merge_carry = ((held_sum & held_carry) | (held_sum & pair_sum_q) | (held_carry & pair_sum_q)) << 1;
   assign total_sum = merge_sum ^ merge_carry ^ pair_carry_q;
@@ -76,7 +112,7 @@ module ste_lane (
 
   ste_clock_gate u_total_gate (
     .clk(clk),
-    .enable(accumulate),
+    .enable(accumulate_q),
     .scan_en(scan_en),
     .gated_clk(total_clk)
   );
@@ -89,19 +125,32 @@ module ste_lane (
   ste_prefix_adder #(.WIDTH(37)) u_adder (
     .a(total_sum_q),
     .b(total_carry_q),
-    .sum(cross_product)
+    .sum(cross_total)
   );
 
   // reference energies
   ste_square_sum #(.WIDTH(36)) u_energy (
     .clk(clk),
     .scan_en(scan_en),
-    .load(load),
-    .accumulate(accumulate),
-    .first(first),
-    .sample0(reference0),
-    .sample1(reference1),
-    .energy(energy)
+    .load(load_q),
+    .accumulate(accumulate_q),
+    .first(first_q),
+    .sample0(reference0_q),
+    .sample1(reference1_q),
+    .energy(energy_total)
   );
+
+  // pass results, held for the sum output
+  ste_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(finish_q),
+    .scan_en(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    cross_product <= cross_total;
+    energy <= energy_total;
+  end
 
 endmodule

@@ -9,7 +9,7 @@ module ste_ref_window
   input  logic [1:0]           load_offset,
   input  logic                 load_zero,
   input  logic [127:0]         word,
-  input  logic                 tap_select,
+  input  logic [LANES:0]       tap_select,
   output logic [LANES:0][15:0] taps
 );
 
@@ -70,9 +70,9 @@ module ste_ref_window
     end
   end
 
-  // lane taps from the row of the running pass
+  // lane taps from the row of the running pass, each with its own copy of the select
   for (genvar k = 0; k <= LANES; k++) begin : g_tap
-    assign taps[k] = tap_select ? g_row[1].row[k] : g_row[0].row[k];
+    assign taps[k] = tap_select[k] ? g_row[1].row[k] : g_row[0].row[k];
   end
 
 endmodule

@@ -34,11 +34,12 @@ module ste_sequencer
   output logic            load_select,
   output logic [1:0]      load_offset,
   output logic            load_zero,
-  output logic            tap_select,
+  output logic [LANES:0]  tap_select,
 
   output logic            lane_load,
   output logic            lane_accumulate,
   output logic            lane_first,
+  output logic            lane_finish,
 
   input  logic            sum_room,
   output logic            sum_reserve,
@@ -123,9 +124,15 @@ module ste_sequencer
   // pass results
   logic        finish_d1;
   logic        finish_d2;
+  logic        finish_d3;
+  logic        finish_d4;
   logic        first_d1;
   logic        track_load;
+  logic        track_square;
   logic        track_accumulate;
+  logic        track_first;
+  logic [31:0] track_q;
+  logic        track_clk;
   logic        finish_first;
   logic [2:0]  finish_line;
   logic [4:0]  finish_kernel;
@@ -410,17 +417,41 @@ module ste_sequencer
     if (!rst_n) begin
       running_valid <= 1'b0;
       running_cycle <= '0;
-      tap_select <= 1'b0;
     end else if (clear) begin
       running_valid <= 1'b0;
       running_cycle <= '0;
     end else if (start) begin
       running_valid <= 1'b1;
       running_cycle <= '0;
-      tap_select <= prepared_select;
     end else if (running_valid) begin
       running_valid <= running_cycle != 4'd15;
       running_cycle <= running_cycle + 4'd1;
+    end
+  end
+
+  // the lanes and the taps get their own copies of the running flag and the row select,
+  // kept apart in synthesis so that no single flip-flop drives all of them
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_load <= 1'b0;
+    end else if (clear) begin
+      lane_load <= 1'b0;
+    end else if (start) begin
+      lane_load <= 1'b1;
+    end else if (lane_load) begin
+      lane_load <= running_cycle != 4'd15;
+    end
+  end
+
+  for (genvar k = 0; k <= LANES; k++) begin : g_tap_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap_select[k] <= 1'b0;
+      end else if (start) begin
+        tap_select[k] <= prepared_select;
+      end
     end
   end
 
@@ -460,18 +491,27 @@ module ste_sequencer
       first_d1 <= 1'b0;
       finish_d1 <= 1'b0;
       finish_d2 <= 1'b0;
+      finish_d3 <= 1'b0;
+      finish_d4 <= 1'b0;
+      track_square <= 1'b0;
       track_accumulate <= 1'b0;
+      track_first <= 1'b0;
     end else begin
       lane_accumulate <= running_valid;
       first_d1 <= running_valid & (running_cycle == 4'd0);
       finish_d1 <= running_valid & (running_cycle == 4'd15) & ~clear;
       finish_d2 <= finish_d1 & ~clear;
-      track_accumulate <= track_load;
+      finish_d3 <= finish_d2 & ~clear;
+      finish_d4 <= finish_d3 & ~clear;
+      track_square <= track_load;
+      track_accumulate <= track_square;
+      track_first <= first_d1;
     end
   end
 
-  assign lane_load = running_valid;
+  // each lane registers these once more, and takes its results in the cycle after its last accumulation
   assign lane_first = first_d1;
+  assign lane_finish = finish_d2;
   assign track_load = running_valid & running_first;
 
   ste_clock_gate u_finish_gate (
@@ -488,19 +528,30 @@ module ste_sequencer
     finish_center <= running_center;
   end
 
-  // tracking energy of the kernel, formed during its first pass
+  // tracking energy of the kernel, formed during its first pass in step with the lanes
+  ste_clock_gate u_track_gate (
+    .clk(clk),
+    .enable(track_load),
+    .scan_en(scan_en),
+    .gated_clk(track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    track_q <= track;
+  end
+
   ste_square_sum #(.WIDTH(36)) u_track_energy (
     .clk(clk),
     .scan_en(scan_en),
-    .load(track_load),
+    .load(track_square),
     .accumulate(track_accumulate),
-    .first(first_d1),
-    .sample0(track[15:0]),
-    .sample1(track[31:16]),
+    .first(track_first),
+    .sample0(track_q[15:0]),
+    .sample1(track_q[31:16]),
     .energy(track_energy)
   );
 
-  assign result_valid = finish_d2;
+  assign result_valid = finish_d4;
   assign result_first = finish_first;
   assign result_line = finish_line;
   assign result_kernel = finish_kernel;

@@ -1,0 +1,2 @@
+source $::env(STE_FLOORPLAN_TCL)
+source $::env(STE_SCAN_TCL)

@@ -1,0 +1,2 @@
+# port buffers from global placement join the supply nets
+global_connect

@@ -1,0 +1,43 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = lombok_ste
+export DESIGN_NICKNAME = lombok_ste
+LEVEL_BUILD = $(WORK_HOME)/lombok_ste
+
+# prior table from the kit by path, engines from their early abstract
+TABLE_MACRO = RM_IHPSG13_1P_256x32_c2_bm_bist
+ENGINE_VIEWS = $(WORK_HOME)/results/ihp-sg13g2/ste_engine/base
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TABLE_MACRO).lef $(ENGINE_VIEWS)/ste_engine.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TABLE_MACRO).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TABLE_MACRO)_slow_1p08V_125C.lib $(ENGINE_VIEWS)/ste_engine_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TABLE_MACRO)_fast_1p32V_m55C.lib $(ENGINE_VIEWS)/ste_engine_fast.lib
+# the engine's RTL is read as a black box, but its store macro must still be known to the front end
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TABLE_MACRO)_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# synthesis
+DESIGN_JSON = $(PROJECT_ROOT)/design.json
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SYNTH_BLACKBOXES = ste_engine
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/lombok_ste/synthesis.tcl
+export SDC_FILE = $(PROJECT_ROOT)/constraints/lombok_ste_func.sdc
+
+# floorplan
+-include $(LEVEL_BUILD)/outline.mk
+export STE_FLOORPLAN_GENERATOR = $(PROJECT_ROOT)/scripts/floorplan.py
+export STE_FLOORPLAN_TCL = $(LEVEL_BUILD)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/lombok_ste/pdn.tcl
+# no_mix gives every clock up to this many chains, and hclk's few flops fill one
+export STE_SCAN_CHAINS = 3
+export STE_SCAN_PORTS = clk:16 clk:17 clk:18 hclk:19
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# clock tree
+export STE_SDC_FILE = $(SDC_FILE)

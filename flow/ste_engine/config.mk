@@ -1,0 +1,42 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = ste_engine
+export DESIGN_NICKNAME = ste_engine
+LEVEL_BUILD = $(WORK_HOME)/ste_engine
+
+# store macros, taken from the kit by path
+STORE_MACRO = RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(STORE_MACRO).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(STORE_MACRO).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(STORE_MACRO)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(STORE_MACRO)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(STORE_MACRO)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# synthesis
+DESIGN_JSON = $(PROJECT_ROOT)/designs/ste_engine.json
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ste_engine_func.sdc
+
+# floorplan
+-include $(LEVEL_BUILD)/outline.mk
+export STE_FLOORPLAN_GENERATOR = $(PROJECT_ROOT)/scripts/floorplan.py
+export STE_FLOORPLAN_TCL = $(LEVEL_BUILD)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+# after the macro placer, which refuses fixed cells, and after scan_replace, which widens the flops
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/ste_engine/capture.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/ste_engine/pdn.tcl
+export STE_SCAN_CHAINS = 4
+export STE_SCAN_PORTS = clk:0 clk:1 clk:2 clk:3
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# clock tree
+export STE_SDC_FILE = $(SDC_FILE)
+
+# early abstract for the top
+export ABSTRACT_SOURCE = 3_place

@@ -203,7 +203,7 @@ in reset.
      - 1:0 ingress state (0 idle, 1 armed, 2 seeking, 3 running), 2 ``CORE_READY``
        (the core holds a control set), 15:8 tag errors since the last start,
        saturating at 255, 31:16 frames completed since the last start,
-       saturating at 65,535
+       reference frames included, saturating at 65,535
    * - 0x00C
      - ``ESTIMATES``
      - RO
@@ -228,7 +228,13 @@ Clearing ``ENABLE`` stops the ensemble at once. The ingress keeps ``bf_ready``
 high and discards every beat, and the engines and the top's core logic are
 cleared, so that the next start finds them empty. Result words already in the
 result FIFO are still delivered. Writing 1 to ``ENABLE`` while it is already 1
-requests nothing.
+requests nothing. A start that is still pending when ``ENABLE`` is cleared is
+dropped, and ``START_PENDING`` falls once the control set that carries
+``ENABLE`` at 0 has been acknowledged.
+
+A clear takes 13 cycles in the top. A beat that starts an ensemble during a
+clear waits for it to end, so ``bf_ready`` can fall for up to 13 cycles at that
+point.
 
 Tag check
 ~~~~~~~~~
@@ -237,7 +243,9 @@ While running, the ingress compares every beat with the beat count. A beat whose
 ``bf_line`` is not the expected line, or whose ``bf_frame`` differs from the tag
 of the frame's beat 0, is a tag error. The ingress then discards that beat,
 clears the engines and the top's core logic, adds one to the tag error count and
-seeks.
+seeks. As after a disable, result words already in the result FIFO are still
+delivered. An armed ingress whose first beat is not beat 0 of a reference frame
+seeks without counting a tag error.
 
 Seeking, the ingress keeps ``bf_ready`` high and discards beats until a beat with
 tag 0 and line 0 follows a beat with a nonzero tag. That beat starts a new
@@ -271,7 +279,7 @@ must run while a reset is asserted.
        disable.
 
 The minimum lengths exceed the other domain's synchronizer, capture and
-acknowledge time (3 ``hclk`` cycles for status, 4 ``clk`` cycles for control),
+acknowledge time (4 ``hclk`` cycles for status, 4 ``clk`` cycles for control),
 so a transfer that was in flight when one side entered reset is complete, or has
 not been captured, before that side can load a new value.
 

@@ -221,8 +221,9 @@ The store word at address ``{line[2:0], w[5:0]}`` holds samples ``8w`` to
 holds bits ``32m + 31`` to ``32m``, that is samples ``8w + 2m`` (bits 15:0) and
 ``8w + 2m + 1``. The width
 split needs no multiplexer in the read path and keeps each macro 416.64 um wide.
-A reference frame writes one word per four beats of a line, and every bank
-writes at the same address.
+A reference beat is written into bank ``b mod 4`` as it arrives, ``b`` being
+its beat index, so each bank writes once per four beats and no gather register
+is needed.
 
 A word reaches the lanes three cycles after its address is issued. The address
 flip-flops drive the macros in cycle 1, each macro's data is captured by the
@@ -275,6 +276,16 @@ next kernel one kernel ahead.
 
 The tracking energy of a kernel is formed by the sequencer from the kernel
 buffer while the kernel's first pass runs.
+
+A lane registers its two reference and two tracking samples and its control
+in its own flip-flops, so that the window and the kernel buffer drive each
+sample only into one register per lane. The Booth encoding, the Wallace
+reduction and a 4:2 compressor of the two products take the next stage, the
+4:2 reduction into the carry-save accumulator the one after, and the final
+carry-propagate add runs once per pass into the lane's result flip-flops. The
+window's tap select has one copy per tap for the same reason. The sum output
+holds two passes of results, and two positions more at 3 lanes, where a lag
+pair spans two passes.
 
 Shared unit
 -----------

@@ -87,13 +87,14 @@ bench check executes.
      - floorplan check in CI, top placement
    * - S1
      - An invalid estimate in the first tracking frame writes nothing, so the
-       table still holds 40 from an earlier ensemble. The second tracking frame
-       searches lags 34 to 45 and can report a false valid peak.
+       table still holds the center (say 40) from an earlier ensemble. The
+       second tracking frame searches lags 34 to 45 and can report a false
+       valid peak.
      - high
      - Every estimate writes its new center. An invalid one writes the center
        that its search used, which is 0 in the first tracking frame.
      - ``blanked`` (line 5 kernel 7 silent in the first tracking frame after an
-       ensemble that left about 40)
+       ensemble that left -5 there; a stale read changes the next frame's word)
    * - S2
      - A core reset alone clears the core's copy of ``ENABLE``. The resent
        control set then looks like a rising enable and starts an ensemble at
@@ -149,7 +150,8 @@ bench check executes.
        and the displacement then crosses into the next whole sample.
      - low
      - ``q`` is clamped to -32 to 32.
-     - ``model/test_model.py``, ``blanked``
+     - ``model/test_model.py`` only: no case of the bench drives the divide
+       into the clamp, and a search of 300,000 triples found none that does
    * - P4
      - Results held off at the result port stall the fit. If the table write
        were made after the result left, a later frame could read the center
@@ -157,4 +159,7 @@ bench check executes.
      - medium
      - A result and its table write leave the fit together, and the engines
        stall behind a full pipeline.
-     - ``hold_results``
+     - ``hold_results`` shows the stall reaching ``bf_ready`` with no word lost,
+       in a single tracking frame, so no later frame reads a center written
+       under the stall. The ordering itself rests on the argument in the
+       specification (Prior table).

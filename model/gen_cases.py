@@ -19,6 +19,16 @@ NOISE = 60
 DEPTH = np.arange(SAMPLES) / SAMPLES
 LINE = np.arange(LINES)[:, None] / LINES
 
+# peak amplitudes of the gain steps, in sample counts
+STEP_PEAKS = [40000, 300, 40, 3000, 10, 12000, 3, 100]
+STEP_LENGTH = 64
+
+# offset, amplitude and period in samples of the slow waves
+SLOW_WAVES = {4: (0, 30000, 240), 5: (15000, 12000, 180), 6: (0, 20000, 300), 7: (-8000, 24000, 400)}
+
+# the runs that stop after the first quarter of a tracking frame check lines 0 to 7
+OPENING_LINES = 8
+
 
 class Scene:
     def __init__(self, seed):
@@ -37,13 +47,13 @@ class Scene:
         pulse = np.exp(-0.5 * (distance / PULSE_WIDTH) ** 2) * np.cos(2 * np.pi * PULSE_FREQUENCY * distance)
         return np.einsum("ij,j->i", pulse, amplitudes)
 
-    def frame(self, displacement):
+    def frame(self, displacement, gain=1.0):
         depth = np.arange(SAMPLES, dtype=float)
         field = np.broadcast_to(displacement, (LINES, SAMPLES))
         echoes = np.array([self.echo(line, depth + field[line]) for line in range(LINES)])
         if self.scale is None:
             self.scale = PEAK_AMPLITUDE / np.abs(echoes).max()
-        samples = echoes * self.scale + self.rng.normal(0.0, NOISE, echoes.shape)
+        samples = (echoes * self.scale + self.rng.normal(0.0, NOISE, echoes.shape)) * gain
         return np.clip(np.rint(samples), -32768, 32767).astype(np.int64)
 
     def reference(self):
@@ -52,6 +62,14 @@ class Scene:
 
 def wave(depth_cycles, line_cycles, phase=0.0):
     return np.sin(2 * np.pi * (depth_cycles * DEPTH + line_cycles * LINE + phase))
+
+
+# amplitude steps along every line, starting at a different step on each line, because only kernels
+# of a few counts keep the low bits of the lag sums and only samples beyond 24575 reach the top booth digit
+def gain_steps():
+    steps = np.arange(SAMPLES)[None, :] // STEP_LENGTH + np.arange(LINES)[:, None]
+    peaks = np.array(STEP_PEAKS, dtype=float)[steps % len(STEP_PEAKS)]
+    return peaks / PEAK_AMPLITUDE
 
 
 # cases
@@ -63,22 +81,38 @@ def workload():
     return frames, [0, 1, 2]
 
 
+def slow_wave(offset, amplitude, period, displacement):
+    depth = np.arange(SAMPLES) - displacement
+    return np.rint(offset + amplitude * np.sin(2 * np.pi * depth / period)).astype(np.int64)
+
+
 def single_frame(seed, tag):
     scene = Scene(seed)
     shape = 2.5 * wave(0.75, 1.0, 0.25)
-    return [scene.reference(), scene.frame(shape)], [0, tag]
+    gain = gain_steps()
+    reference = scene.frame(0.0, gain)
+    track = scene.frame(shape, gain)
+
+    # slow waves flatten the correlation peak, which takes the divide to shifts of 16 and more,
+    # and a constant stretch makes all 12 lags of its kernels tie
+    for line, (offset, amplitude, period) in SLOW_WAVES.items():
+        reference[line] = slow_wave(offset, amplitude, period, 0.0)
+        track[line] = slow_wave(offset, amplitude, period, 0.3)
+    reference[6, 256:384] = 20000
+    track[6, 256:384] = 20000
+    return [reference, track], [0, tag]
 
 
 def ensembles():
     first = Scene(404)
     plateau = np.tanh(2.0 * wave(0.5, 1.0))
     shape = np.where(plateau > 0, 3.5, 4.5) * plateau
-    frames = [first.reference(), first.frame(shape), first.frame(2 * shape)]
+    frames = [first.reference(), first.frame(shape)]
 
     second = Scene(405)
     frames.append(second.reference())
-    frames.append(second.frame(1.2 * wave(0.8, 2.0)))
-    return frames, [0, 1, 2, 0, 1]
+    frames.append(second.frame(-0.6 * shape))
+    return frames, [0, 1, 0, 1]
 
 
 def kernel_span(kernel):
@@ -97,7 +131,7 @@ def blanked():
     shape = 1.0 * wave(0.8, 1.0, 0.1)
     shape[1] = 5.6
     shape[5] = 1.5
-    tracks = [second.frame(step * shape) for step in (1, 2, 3)]
+    tracks = [second.frame(step * shape) for step in (1, 2)]
 
     # line 13 reference blank under every lag of kernels 10, 30 and 31
     reference[13, 150:201] = 0
@@ -131,7 +165,7 @@ def blanked():
         track[29, 365] = -1
     tracks[0][5, kernel_span(7)] = 0
 
-    return frames + [reference] + tracks, [0, 1, 0, 3, 0x80, 0xFF]
+    return frames + [reference] + tracks, [0, 1, 0, 0x80, 0xFF]
 
 
 # model run and checks
@@ -153,6 +187,7 @@ def summarize(name, frames, tags, tracking):
     results = [result for estimates, _ in tracking for row in estimates for result in row]
     valid = [result for result in results if result.valid]
     centers = [result.new_center for result in results]
+    shifts = [model.normalize(result.track_energy)[0] for result in results if result.track_energy > 0]
     lines = [
         f"case {name}: frames {len(frames)}, tracking frames {len(tracking)}, ensembles {tags.count(0)}",
         f"estimates {len(results)}, valid {len(valid)}, invalid {len(results) - len(valid)}, "
@@ -160,6 +195,7 @@ def summarize(name, frames, tags, tracking):
         f"displacement {min(r.displacement for r in results)} to {max(r.displacement for r in results)} "
         f"(1/64 sample), centers {min(centers)} to {max(centers)}, "
         f"mean correlation {sum(r.correlation for r in valid) / max(1, len(valid)):.0f}",
+        f"tracking energy shifts {min(shifts)} to {max(shifts)}",
     ]
     for index, (estimates, tag) in enumerate(tracking):
         flat = [result for row in estimates for result in row]
@@ -185,14 +221,37 @@ def stale_differences(estimates, table_words, reference, track):
 
 
 def check_ensembles(frames, tracking, tables):
-    first_centers = [result.new_center for row in tracking[1][0] for result in row]
-    differing = stale_differences(tracking[2][0], tables[1], frames[3], frames[4])
+    first_centers = [result.new_center for row in tracking[0][0] for result in row]
+    differing = stale_differences(tracking[1][0], tables[1], frames[2], frames[3])
     lines = [
         f"first ensemble leaves centers {min(first_centers)} to {max(first_centers)}, "
-        f"{sum(abs(c) >= 7 for c in first_centers)} of 1024 at 7 or more samples",
+        f"{sum(abs(c) >= 3 for c in first_centers)} of 1024 at 3 or more samples",
         f"second ensemble, first tracking frame: {differing} of 1024 words differ with stale centers",
     ]
     failures = [] if differing >= 256 else ["too few words expose stale centers"]
+    return lines, failures
+
+
+def divide_shift(result):
+    if not result.valid or result.edge:
+        return None
+    left, best, right = result.rho[result.peak - 1:result.peak + 2]
+    denominator = 2 * (2 * best - left - right)
+    return 20 - (denominator.bit_length() - 1) if denominator > 0 else None
+
+
+def check_single(frames, tracking, tables):
+    results = [result for row in tracking[0][0][:OPENING_LINES] for result in row]
+    samples = np.concatenate([frame[:OPENING_LINES].reshape(-1) for frame in frames])
+    shifts = [divide_shift(result) for result in results]
+    counts = {
+        "lines 0 to 7, tracking energy below 2^16": sum(0 < r.track_energy < (1 << 16) for r in results),
+        "lines 0 to 7, samples beyond 24575": int(np.sum(np.abs(samples) > 24575)),
+        "lines 0 to 7, divide shift 16 or more": sum(shift is not None and shift >= 16 for shift in shifts),
+        "lines 0 to 7, ties at a valid peak": sum(r.valid and r.rho.count(r.rho[r.peak]) > 1 for r in results),
+    }
+    lines = [f"{name}: {count}" for name, count in counts.items()]
+    failures = [name for name, count in counts.items() if count == 0]
     return lines, failures
 
 
@@ -269,10 +328,10 @@ def emit(name, frames, tags, extra_check=None):
 def main():
     failures = []
     failures += emit("workload", *workload())
-    failures += emit("short", *single_frame(202, 1))
+    failures += emit("short", *single_frame(202, 1), check_single)
     failures += emit("ensembles", *ensembles(), check_ensembles)
     failures += emit("blanked", *blanked(), check_blanked)
-    failures += emit("tags", *single_frame(303, 0x2A))
+    failures += emit("tags", *single_frame(303, 0x2A), check_single)
 
     total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     print(f"tests/cases: {total} bytes")

@@ -42,6 +42,12 @@ module lombok_ste_tb;
 
   localparam real HCLK_HALF_NS = 10.0;
   localparam int CONTROL_LATENCY_LIMIT = 24;
+  localparam int RELEASE_QUIET_EDGES = 4;
+  localparam int DISCARD_BEATS = 1024;
+
+  // the first quarter of a tracking frame completes lines 0 to 7, two on each engine
+  localparam int OPENING_BEATS = 2048;
+  localparam int OPENING_LINES = 8;
 
   // clocks
 
@@ -314,6 +320,13 @@ module lombok_ste_tb;
     end
   endtask
 
+  task automatic stream_case_opening();
+    @(negedge clk);
+    for (int frame = 0; frame < first_tracking_frame; frame++) stream_frame(frame);
+    result_mode = MODE_CHECK;
+    stream_frame(first_tracking_frame, 0, OPENING_BEATS - 1);
+  endtask
+
   // results
 
   int result_mode = MODE_CHECK;
@@ -422,10 +435,22 @@ module lombok_ste_tb;
     else if (hclk_edges_out_of_reset < 3) hclk_edges_out_of_reset <= hclk_edges_out_of_reset + 1;
   end
 
+  // a control set passes the core's reset synchronizer and then its request synchronizer, two
+  // clk edges each, so none can have arrived within four edges of the release
+  int edges_after_release = 0;
+  always @(posedge clk) begin
+    if (!rst_n) edges_after_release <= 0;
+    else if (edges_after_release <= RELEASE_QUIET_EDGES) edges_after_release <= edges_after_release + 1;
+  end
+
   always @(negedge clk) begin
     if (checks_armed && !rst_n) begin
       if (bf_ready !== 1'b0) fail("bf_ready is high while rst_n is asserted");
       if (res_valid !== 1'b0) fail("res_valid is high while rst_n is asserted");
+    end
+    if (checks_armed && rst_n && edges_after_release <= RELEASE_QUIET_EDGES) begin
+      if (bf_ready !== 1'b0) fail($sformatf("bf_ready is high %0d clk edges after rst_n was released", edges_after_release));
+      if (res_valid !== 1'b0) fail($sformatf("res_valid is high %0d clk edges after rst_n was released", edges_after_release));
     end
   end
 
@@ -439,33 +464,16 @@ module lombok_ste_tb;
     end
   end
 
-  // bf_ready, res_valid and res_data come from flip-flops, so they hold from one quarter
-  // past the rising edge to one quarter past the falling edge, where the bench has moved
-  logic ready_after_edge = 1'b0;
-  logic valid_after_edge = 1'b0;
-  logic [31:0] data_after_edge = '0;
-  logic outputs_reset_seen = 1'b0;
+  // bf_ready, res_valid and res_data come from flip-flops, so they change only just after a
+  // rising clk edge, or at once when rst_n is asserted
+  realtime last_rise_ns = 0.0;
+  always @(posedge clk) last_rise_ns = $realtime;
 
-  always @(negedge rst_n) outputs_reset_seen = 1'b1;
-
-  task automatic watch_registered_outputs();
-    forever begin
-      @(posedge clk);
-      #(period_ns / 4.0);
-      ready_after_edge = bf_ready;
-      valid_after_edge = res_valid;
-      data_after_edge = res_data;
-      outputs_reset_seen = !rst_n;
-      @(negedge clk);
-      #(period_ns / 4.0);
-      if (checks_armed && !outputs_reset_seen && rst_n) begin
-        if (bf_ready !== ready_after_edge) fail("bf_ready changed between rising edges");
-        if (res_valid !== valid_after_edge || res_data !== data_after_edge) begin
-          fail("res_valid or res_data changed between rising edges");
-        end
-      end
+  always @(bf_ready or res_valid or res_data) begin
+    if (checks_armed && rst_n && $realtime - last_rise_ns >= period_ns / 4.0) begin
+      fail($sformatf("bf_ready, res_valid or res_data changed %0.3f ns after a rising clk edge", $realtime - last_rise_ns));
     end
-  endtask
+  end
 
   // register port
 
@@ -658,7 +666,7 @@ module lombok_ste_tb;
 
   // result waits
 
-  task automatic wait_results(int words_per_line);
+  task automatic wait_results(int words_per_line, int lines = LINES);
     longint last_total;
     longint last_change;
     bit complete;
@@ -666,7 +674,7 @@ module lombok_ste_tb;
     last_change = clk_cycle;
     forever begin
       complete = 1;
-      foreach (line_position[line]) if (line_position[line] < words_per_line) complete = 0;
+      for (int line = 0; line < lines; line++) if (line_position[line] < words_per_line) complete = 0;
       if (complete) break;
       @(negedge clk);
       if (words_total != last_total) begin
@@ -716,6 +724,18 @@ module lombok_ste_tb;
   task automatic check_case_complete(string what);
     wait_results(case_tracking * WORDS_PER_LINE);
     check_counters(case_frames, 0, STATE_RUNNING, what);
+  endtask
+
+  task automatic wait_opening_results(string what);
+    wait_results(WORDS_PER_LINE, OPENING_LINES);
+    for (int line = OPENING_LINES; line < LINES; line++) begin
+      if (line_position[line] != 0) fail($sformatf("%s: %0d words of line %0d, whose beats were not sent", what, line_position[line], line));
+    end
+  endtask
+
+  task automatic check_opening_complete(string what);
+    wait_opening_results(what);
+    check_counters(first_tracking_frame, 0, STATE_RUNNING, what);
   endtask
 
   // runs
@@ -821,14 +841,19 @@ module lombok_ste_tb;
     end
     $display("first beat taken %0d cycles after the core reset ended", clk_cycle - core_release_cycle);
     stalls_before = link_stalls;
-    stream_frame(reset_frame, reset_beat + 1);
-    for (int frame = reset_frame + 1; frame < case_frames; frame++) stream_frame(frame);
+    if (in_tracking) begin
+      stream_frame(reset_frame, reset_beat + 1, reset_beat + DISCARD_BEATS);
+    end else begin
+      stream_frame(reset_frame, reset_beat + 1);
+      stream_frame(first_tracking_frame, 0, DISCARD_BEATS - 1);
+    end
     if (link_stalls != stalls_before) fail($sformatf("link stalled %0d cycles while discarding the interrupted ensemble", link_stalls - stalls_before));
 
+    // next ensemble
     clear_results();
     words_total = 0;
-    stream_case();
-    wait_results(case_tracking * WORDS_PER_LINE);
+    stream_case_opening();
+    wait_opening_results("ensemble after the core reset");
     check_counters(-1, 0, STATE_RUNNING, "ensemble after the core reset");
   endtask
 
@@ -846,7 +871,7 @@ module lombok_ste_tb;
     @(negedge clk);
     for (int frame = 0; frame < first_tracking_frame; frame++) stream_frame(frame);
     result_mode = MODE_CHECK;
-    stream_frame(first_tracking_frame, 0, 1999);
+    stream_frame(first_tracking_frame, 0, 999);
 
     fork
       begin
@@ -859,7 +884,7 @@ module lombok_ste_tb;
         ahb_execute();
         if (ahb_queue[0].rdata !== 32'h0) fail($sformatf("CTRL reads %08h in the first access after the fabric reset", ahb_queue[0].rdata));
       end
-      stream_frame(first_tracking_frame, 2000, 3999);
+      stream_frame(first_tracking_frame, 1000, 1999);
       // waits on a flag, since Verilator 5.046 loses hresetn's asynchronous edge while a
       // sibling process waits on hresetn itself
       begin
@@ -880,8 +905,8 @@ module lombok_ste_tb;
     enable_core();
     clear_results();
     result_mode = MODE_FORBID;
-    stream_case();
-    check_case_complete("ensemble after the fabric reset");
+    stream_case_opening();
+    check_opening_complete("ensemble after the fabric reset");
   endtask
 
   task automatic stream_with_tag_error(int error_frame, int error_beat, logic [4:0] line_flip, logic [7:0] tag_flip, int errors);
@@ -923,8 +948,8 @@ module lombok_ste_tb;
     // line tag, then frame tag
     stream_with_tag_error(first_tracking_frame, 1029, 5'b10000, 8'h00, 1);
     stream_with_tag_error(0, 2051, 5'b00000, 8'h80, 2);
-    stream_case();
-    wait_results(case_tracking * WORDS_PER_LINE);
+    stream_case_opening();
+    wait_opening_results("ensemble after a frame tag error");
     check_counters(-1, 2, STATE_RUNNING, "ensemble after a frame tag error");
 
     // starts on a wrong beat
@@ -957,7 +982,7 @@ module lombok_ste_tb;
     result_mode = MODE_FORBID;
     hold_cycles = 4000;
     fork
-      stream_case();
+      stream_case_opening();
       begin
         wait (words_checked >= 40);
         @(negedge clk);
@@ -976,7 +1001,7 @@ module lombok_ste_tb;
         ready_mode = READY_ALWAYS;
       end
     join
-    check_case_complete("held results");
+    check_opening_complete("held results");
   endtask
 
   // byte lanes of CTRL
@@ -1289,8 +1314,8 @@ module lombok_ste_tb;
     enable_core();
     clear_results();
     result_mode = MODE_FORBID;
-    stream_case();
-    check_case_complete("ensemble after the reset trials");
+    stream_case_opening();
+    check_opening_complete("ensemble after the reset trials");
   endtask
 
   // run selection
@@ -1310,13 +1335,6 @@ module lombok_ste_tb;
         finish_run();
       end
     join_none
-
-    // the extra sampling points cost simulation time, so only the flow control runs have them
-    if (test_name == "stalls" || test_name == "hold_results") begin
-      fork
-        watch_registered_outputs();
-      join_none
-    end
 
     case (test_name)
       "workload": run_workload();

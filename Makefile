@@ -29,7 +29,8 @@ help:
 	@echo "early                     signoff --early on both levels' placed databases"
 	@echo "early-top-synthesis       signoff --early on the top's synthesized netlist"
 	@echo "ci-flow                   engine through global placement, failing on flow errors"
-	@echo "check-floorplan           floorplan targets on both placed levels"
+	@echo "check-floorplan           floorplan targets on both levels after global placement"
+	@echo "check-floorplan-detail    the same after detailed placement, keep-outs and channels on the cells too"
 	@echo "check-floorplan-failure   shows that check_floorplan.py rejects a bad floorplan"
 	@echo "signoff-validate          reads the sign-off configurations"
 	@echo "ci                        what CI runs"
@@ -94,7 +95,16 @@ ci-flow: engine-place-global
 	$(PYTHON) scripts/check_flow.py ste_engine
 
 .PHONY: check-floorplan check-floorplan-engine check-floorplan-top check-floorplan-failure
+.PHONY: check-floorplan-detail check-floorplan-engine-detail check-floorplan-top-detail
 check-floorplan: check-floorplan-engine check-floorplan-top
+
+check-floorplan-detail: check-floorplan-engine-detail check-floorplan-top-detail
+
+check-floorplan-engine-detail: engine-place-detail
+	openroad -python -no_init -exit scripts/check_floorplan.py ste_engine $(ENGINE_RESULTS)/3_place.odb --legal
+
+check-floorplan-top-detail: top-place-detail
+	openroad -python -no_init -exit scripts/check_floorplan.py lombok_ste $(TOP_RESULTS)/3_place.odb --legal
 
 check-floorplan-engine: engine-place-global
 	openroad -python -no_init -exit scripts/check_floorplan.py ste_engine $(ENGINE_RESULTS)/3_3_place_gp.odb
@@ -122,3 +132,25 @@ signoff-validate:
 
 .PHONY: ci
 ci: signoff-validate ci-flow early-engine early-top-synthesis check-floorplan-engine check-floorplan-failure
+
+# function: bench, coverage and mutants at the top, the engine where it stands
+.PHONY: test test-top test-engine fourstate fourstate-failure
+test: test-top test-engine
+
+test-top:
+	signoff run signoff/lombok_ste.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/lombok_ste.test
+
+test-engine:
+	signoff run signoff/ste_engine.toml --only lock,design,bench -j 4 --out build/signoff/ste_engine.test
+
+fourstate:
+	scripts/fourstate.sh
+
+# the same simulation without a reset must report unknown control outputs
+fourstate-failure:
+	if scripts/fourstate.sh +skip_reset > build/fourstate/failure.log 2>&1; then \
+	  echo "FAIL: the four-state check passed without a reset"; exit 1; fi
+	grep -q "^FOURSTATE FAIL" build/fourstate/failure.log
+	@echo "the four-state check fails without a reset, as it must"
+
+ci: test fourstate fourstate-failure

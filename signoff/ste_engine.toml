@@ -17,6 +17,10 @@ sdc = ["constraints/ste_engine_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# the engine is tested where it stands, so its bench builds the top's prior table too
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # top interface: every in_, ctr_, sum_ and ctl_ port has a flip-flop at both ends, the top's in the spine beside the pins
 [[timing.port]]
 name = ["in_*", "ctr_*", "sum_*", "ctl_*"]

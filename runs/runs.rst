@@ -1,0 +1,78 @@
+Runs
+====
+
+Timing is setup at slow_1p08V_125C with 5% derate and 0.26 ns uncertainty
+(hold at the same corner before any hold repair), from placement parasitics
+and ideal clocks unless a record says otherwise. Overflow is the global
+placer's estimate of routing overflow (share of tiles). DRC is not counted
+before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - `trial synthesis <trial_synthesis.rst>`_
+     - 12cf917
+     - engine
+     - synthesis at 3, 4, 6 lanes
+     -
+     -
+     -
+     -
+     -
+     - 873,519 um2 at 3 lanes
+   * - `engine place 1 <engine_place_1.rst>`_
+     - 0d71724
+     - engine
+     - detailed placement
+     - -3.38
+     - -727.82
+     - -0.56
+     - 10.9%
+     - not run
+     - 938,764 um2, 58%
+   * - engine place 2
+     - ea88bed
+     - engine
+     - detailed placement
+     - 0.00
+     - 0.00
+     - -0.56
+     - 11.1%
+     - not run
+     - 1,000,122 um2, 60%
+   * - `top place 1 <top_place_1.rst>`_
+     - ea88bed
+     - top
+     - resizing; detailed placement failed
+     - -5.06
+     - -443.70
+     - -0.42
+     - not read
+     - not run
+     - die 8.95 mm2
+   * - `mutants <mutants.rst>`_
+     - 0f7fdce
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30, 19 of 20 caught
+
+Engine place 2 is the same floorplan and flow as engine place 1 with the RTL
+fix of that record; its worst endpoint is the store's write control
+(``u_store/u_bank1/write_q``, 0.00 ns), and the hold misses are the SRAM data
+inputs against the macro's 0.81 ns hold time, which the clock-tree stage
+repairs. Its layout picture is ``ste_engine_place.png``.

@@ -1,0 +1,41 @@
+Top placement 1: arbiter grant and tracking-energy path
+=======================================================
+
+Run: ``lombok_ste`` through global placement and resizing (ORFS 3_3 and 3_4)
+from commit ea88bed, on the generated floorplan (die 3,161.76 by 2,831.22 um)
+with the engine's early abstract from engine placement 2. Timing was read with
+OpenSTA on ``3_4_place_resized.odb`` at slow_1p08V_125C, placement
+parasitics, ideal clocks, 0.26 ns setup uncertainty and 5% derate, with the
+engine's slow Liberty view (``build/lead/sta_top.tcl``).
+
+Tool lines::
+
+    worst slack max -5.06
+    worst slack min -0.42
+    tns max -443.70
+    Startpoint: u_sum_arbiter/g_engine[2].u_beats/read_index[3]$_DFFE_PN0P_
+    Endpoint: u_sum_arbiter/engine_q[1]$_DFFE_PN0P_
+         5    0.18    1.83    1.93    9.04 ^ u_sum_arbiter/_0927_/Y (sg13g2_nor3_2)
+                                     -5.06   slack (VIOLATED)
+    u_normalizer/u_track_rsqrt/second_sum_q[23]$_DFF_P_/D   8.07   12.72   -4.65
+
+Detailed placement then stopped with ``[ERROR DPL-0036] Detailed placement
+failed`` on 71 instances, the repair buffers (``wire11077`` and others) and
+register-file gates that resizing had put in the plain channel between
+``u_engine0`` and ``u_engine1``, where a placement blockage keeps cells out.
+
+Diagnosis:
+
+- The sum arbiter decides its round-robin grant in one cycle from the read
+  indexes and contents of four beat FIFOs, then steers the output register:
+  13.1 ns of logic and buffering.
+- The tracking-energy reciprocal square root shares one multiplier between two
+  steps through a multiplexer in front of the Booth stage: 12.7 ns.
+- The register port's wires cross about 1 mm of channel, and the repair that
+  buffers them puts cells where the floorplan allows none.
+
+Fix: pipelining the grant on registered per-engine kernel counts and splitting
+the shared multiplier stage are the RTL changes under way. The channel needs
+the register port's repair buffers kept at the spine or the north edge.
+Neither was run to placement in this record, so the top's placed timing stays
+open at -5.06 ns.

@@ -38,6 +38,7 @@ module ste_normalizer (
   logic [STAGES:1]         load;
   logic [STAGES:1]         stage_clk;
   logic [5:1]              track_load;
+  logic                    track_second;
   logic [STAGES:0][TAG_WIDTH-1:0] tag;
   logic [4:0]              track_shift;
   logic [16:0]             track_y;
@@ -80,6 +81,8 @@ module ste_normalizer (
     assign track_load[k] = load[k] && tag[k-1][2:0] == 3'd0;
   end
 
+  assign track_second = valid_q[3] && tag[3][2:0] == 3'd0;
+
   // reciprocal square roots
   assign cross_sum[0] = in_cross0;
   assign cross_sum[1] = in_cross1;
@@ -92,6 +95,7 @@ module ste_normalizer (
     .clk,
     .scan_en,
     .load(track_load),
+    .second_pending(track_second),
     .energy(in_track_energy),
     .shift(track_shift),
     .y(track_y)
@@ -122,6 +126,7 @@ module ste_normalizer (
       .clk,
       .scan_en,
       .load(load[5:1]),
+      .second_pending(1'b0),
       .energy(energy[l]),
       .shift,
       .y(reference_y)

@@ -4,6 +4,7 @@ module ste_rsqrt #(
   input  logic        clk,
   input  logic        scan_en,
   input  logic [4:0]  load,
+  input  logic        second_pending,
   input  logic [35:0] energy,
   output logic [4:0]  shift,
   output logic [16:0] y
@@ -242,12 +243,14 @@ module ste_rsqrt #(
     logic [30:0] carry;
 
     // the stage-4 beat takes the multiplier, as no two kernel starts are that close
+    // second_pending is registered and equals load[3] whenever the product register loads,
+    // so the operand select does not wait on the downstream ready as load[3] does
     ste_booth_mult #(
       .A_WIDTH(19),
       .B_WIDTH(12)
     ) u_mult (
-      .a(load[3] ? {2'b00, seed_3_q} : {1'b0, square}),
-      .b(load[3] ? error_q : {{2{remainder[9]}}, remainder}),
+      .a(second_pending ? {2'b00, seed_3_q} : {1'b0, square}),
+      .b(second_pending ? error_q : {{2{remainder[9]}}, remainder}),
       .sum,
       .carry
     );

@@ -41,8 +41,12 @@ module ste_sum_arbiter (
 
   logic                    active_q;
   logic [1:0]              engine_q;
+  logic [2:0]              beat_q;
+  logic                    next_valid_q;
+  logic [1:0]              next_engine_q;
   logic                    advance;
   logic                    kernel_end;
+  logic                    start;
   logic [3:0]              available;
   logic                    grant;
   logic [1:0]              grant_engine;
@@ -118,7 +122,7 @@ module ste_sum_arbiter (
     );
 
     assign occupancy_next = queue_count + 4'(capture_valid) - 4'(pop);
-    assign available[e] = complete > 2'(pop_last);
+    assign available[e] = complete != 2'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -131,39 +135,66 @@ module ste_sum_arbiter (
         if (clear) begin
           complete <= 2'd0;
         end else begin
-          complete <= complete + 2'(push && capture_pair == LAST_PAIR) - 2'(pop_last);
+          complete <= complete + 2'(push && capture_pair == LAST_PAIR) - 2'(grant && grant_engine == 2'(e));
         end
       end
     end
   end
 
-  // round robin over engines holding a whole kernel
-  assign advance = active_q && (!out_valid || out_ready);
-  assign kernel_end = head_beat[engine_q][BEAT_WIDTH-1 -: 3] == LAST_PAIR;
-
+  // grant one kernel ahead
+  // a kernel leaves its engine's count when it is granted, so the grant reads only registered flags
   always_comb begin
     grant = 1'b0;
-    grant_engine = engine_q;
+    grant_engine = next_engine_q;
     for (int k = 1; k <= 4; k++) begin
-      if (!grant && available[2'(engine_q + 2'(k))]) begin
+      if (!next_valid_q && !grant && available[2'(next_engine_q + 2'(k))]) begin
         grant = 1'b1;
-        grant_engine = 2'(engine_q + 2'(k));
+        grant_engine = 2'(next_engine_q + 2'(k));
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      next_valid_q <= 1'b0;
+      next_engine_q <= 2'd0;
+    end else if (clear) begin
+      next_valid_q <= 1'b0;
+    end else begin
+      if (grant) begin
+        next_valid_q <= 1'b1;
+        next_engine_q <= grant_engine;
+      end else if (start) begin
+        next_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // kernel in progress
+  assign advance = active_q && (!out_valid || out_ready);
+  assign kernel_end = beat_q == LAST_PAIR;
+  assign start = next_valid_q && (!active_q || (advance && kernel_end));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       active_q <= 1'b0;
       engine_q <= 2'd0;
+      beat_q <= 3'd0;
       out_valid <= 1'b0;
     end else if (clear) begin
       active_q <= 1'b0;
+      beat_q <= 3'd0;
       out_valid <= 1'b0;
     end else begin
-      if (!active_q || (advance && kernel_end)) begin
-        active_q <= grant;
-        engine_q <= grant_engine;
+      if (start) begin
+        active_q <= 1'b1;
+        engine_q <= next_engine_q;
+      end else if (advance && kernel_end) begin
+        active_q <= 1'b0;
+      end
+
+      if (advance) begin
+        beat_q <= kernel_end ? 3'd0 : beat_q + 3'd1;
       end
 
       if (advance) begin

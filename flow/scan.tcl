@@ -43,11 +43,23 @@ foreach {match chain clock} $chains {
   $port_out disconnect
   $port_out connect [$chain_out getNet]
   odb::dbBTerm_destroy $chain_out
-  if {$tied ne "NULL"} {
+  if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
     foreach iterm [$tied getITerms] {
       odb::dbInst_destroy [$iterm getInst]
     }
     odb::dbNet_destroy $tied
+  }
+  set unused [$block findNet scan_chain_out_$chain]
+  if {$unused ne "NULL" && ![llength [$unused getITerms]] && ![llength [$unused getBTerms]]} {
+    odb::dbNet_destroy $unused
+  }
+
+  # the chain's record names the declared ports, or the DEF writer meets the destroyed ones
+  foreach record [[$block getDft] getScanChains] {
+    if {[$record getName] eq "chain_$chain"} {
+      $record setScanIn $port_in
+      $record setScanOut $port_out
+    }
   }
   puts "scan chain $chain on $clock: scan_in\[$port\] to scan_out\[$port\]"
 }

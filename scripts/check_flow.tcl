@@ -7,8 +7,27 @@ puts "STE-CHECK begin sdc"
 read_sdc $::env(SDC_FILE)
 puts "STE-CHECK end sdc"
 
-puts "STE-CHECK begin endpoints"
+# check_setup also lists pins that only a set_max_delay bounds, such as a hardened block's reset pin
+sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+puts "STE-CHECK begin endpoints"
+foreach line [split $report "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} {
+    set pins [get_ports -quiet $name]
+  }
+  sta::redirect_string_begin
+  report_checks -to $pins -format end
+  set path [sta::redirect_string_end]
+  if {![string match "*Slack*" $path]} {
+    puts "unconstrained endpoint $name"
+  }
+}
 puts "STE-CHECK end endpoints"
 
 set block [ord::get_db_block]
@@ -58,4 +77,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the database must write out as DEF, as sign-off reads it that way
+if {[catch {write_def $::env(OBJECTS_DIR)/check_flow.def} message]} {
+  puts "STE-CHECK FAIL the database does not write as DEF: $message"
+}
 puts "STE-CHECK done"

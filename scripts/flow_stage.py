@@ -52,11 +52,12 @@ OWN_VARIABLES = {
     "STE_SDC_FILE": "cts",
 }
 
-# written by the floorplan generator from inputs that are hashed already, or bookkeeping of make; ISSUE_VARIABLES
-# repeats every other variable and the list of results, so it would change with each stage that ran
+# written by the floorplan generator from inputs that are hashed already, or bookkeeping of make. ISSUE_VARIABLES
+# repeats every variable and the list of results, so it changes with each stage that ran, and the text of
+# DESIGN_CONFIG is left out because the variables that it sets are hashed one by one.
 DERIVED = {"DIE_AREA", "CORE_AREA", "STE_FLOORPLAN_TCL", "RESULTS_ODB", "RESULTS_DEF", "RESULTS_GDS",
            "RESULTS_OAS", "RESULTS_V", "MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "MAKE_TERMOUT",
-           "MAKE_TERMERR", "MAKEFILE_LIST", "CURDIR", "COMMAND_LINE_ARGS", "ISSUE_VARIABLES",
+           "MAKE_TERMERR", "MAKEFILE_LIST", "CURDIR", "COMMAND_LINE_ARGS", "ISSUE_VARIABLES", "DESIGN_CONFIG",
            "UNSET_VARIABLES_NAMES", "ISSUE_VARIABLES_NAMES", "NUM_CORES"}
 
 # physical views, which a stage that only writes a netlist does not read

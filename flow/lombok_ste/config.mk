@@ -38,6 +38,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lombok_ste/channels.tcl
+# cells moved out of a channel pile up at its mouth, so legalization may move them further than the default
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 600}
 
 # clock tree
 export STE_SDC_FILE = $(SDC_FILE)

@@ -60,6 +60,16 @@ before routing.
      - not read
      - not run
      - die 8.95 mm2
+   * - top place 2 (in `top place 1 <top_place_1.rst>`_)
+     - d3a2e0a
+     - top
+     - detailed placement
+     - -2.43
+     - -92.41
+     - -0.08
+     - 38.2%
+     - not run
+     - die 8.95 mm2, 91% with the engines
    * - `mutants <mutants.rst>`_
      - 0f7fdce
      - top
@@ -75,4 +85,7 @@ Engine place 2 is the same floorplan and flow as engine place 1 with the RTL
 fix of that record; its worst endpoint is the store's write control
 (``u_store/u_bank1/write_q``, 0.00 ns), and the hold misses are the SRAM data
 inputs against the macro's 0.81 ns hold time, which the clock-tree stage
-repairs. Its layout picture is ``ste_engine_place.png``.
+repairs. Its layout picture is ``ste_engine_place.png``, and the top's after
+placement 2 is ``lombok_ste_place.png``. The top's overflow figure counts the
+tiles over the engines, where only TopMetal1 is free for the top's wires, and
+has not been read against a global route.

@@ -39,3 +39,46 @@ the shared multiplier stage are the RTL changes under way. The channel needs
 the register port's repair buffers kept at the spine or the north edge.
 Neither was run to placement in this record, so the top's placed timing stays
 open at -5.06 ns.
+
+Top placement 2
+---------------
+
+Run: the same floorplan from commit d3a2e0a, with the arbiter's grant taken
+one kernel ahead from registered kernel counts, the reciprocal square root's
+operand select registered, and the detailed placer allowed to move the cells
+taken out of the channels up to 1,000 um. Detailed placement completed, and
+the channels between the engines hold no cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top place 1 (resizing)
+     - top place 2 (detailed placement)
+   * - worst setup slack
+     - -5.06 ns
+     - -2.43 ns
+   * - total negative slack
+     - -443.70 ns
+     - -92.41 ns
+   * - worst hold slack
+     - -0.42 ns
+     - -0.08 ns
+
+Tool lines::
+
+    worst slack max -2.43
+    tns max -92.41
+    Startpoint: u_link_ingress/state[0]$_DFF_PN0_
+    Endpoint: u_core_control/frames[12]$_DFFE_PN0P_
+         2    0.19    0.58    0.60    8.37 ^ u_link_ingress/_419_/X (sg13g2_and2_2)
+                                     -2.43   slack (VIOLATED)
+
+The worst paths now run from the ingress state through the core control's
+command decode, back into the ingress's send decision and on to the status
+counters (-2.43 ns), then the arbiter's header FIFO read index (-1.91 ns),
+its registered ``sum_ready`` (-1.58 ns), the clear counter (-1.57 ns) and the
+divide's operand register (-1.12 ns). The gap to the target of -0.43 ns stays
+open; the status counters can take their increments a cycle later from
+registered pulses, and the other paths need shorter logic in front of their
+registers.

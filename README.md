@@ -15,7 +15,7 @@ RM_IHPSG13_1P_256x32 at the top.
 
 The engine after detailed placement (run engine place 2): the four store
 macros in the corners, pins facing the central band, signal pins on the south
-edge.
+edge. The top after detailed placement is in `runs/lombok_ste_place.png`.
 
 The design is **not signed off**. It has been taken through detailed
 placement at both levels; clock trees, routing, GDS and the whole `signoff run`
@@ -33,7 +33,7 @@ each run. `runs/` has the records.
 | engine size | about 18,000 cells (planned) | 40,536 cells without buffers | engine synthesis |
 | top size | about 15,000 cells of its own | 44,175 cells without buffers, engines and the table aside | top synthesis |
 | engine setup at slow_1p08V_125C, 5% OCV, 0.26 ns | within 5% of 8.695 ns after placement (-0.43 ns) | worst slack 0.00 ns, TNS 0 | engine place 2 |
-| top setup, same conditions | within 5% after placement | -5.06 ns after resizing; detailed placement stopped on cells in a channel | top place 1 |
+| top setup, same conditions | within 5% after placement | -2.43 ns, TNS -92.41 ns | top place 2 |
 | engine outline | rectangle 1.4 to 1 at 52% starting utilization | 1,535.04 x 1,096.20 um (1.40), sized at 52%, 58% after scan replacement | engine floorplan |
 | top outline | rectangles, channels of at most 40 um | 3,161.76 x 2,831.22 um, channels 39.84 um | top floorplan |
 | RTL coverage | 90% of lines and branches | 100% lines, 99.81% branches | signoff coverage |
@@ -49,16 +49,18 @@ Closed:
 - Bit-exact model, generated cases, and the RTL of both levels at full size.
 - The testbench passes all eleven runs under `signoff run --only
   lock,design,bench` at both levels; coverage and mutants pass at the top.
-- Placement of the engine within its timing target, and `signoff run
-  --early` on the placed engine and on the top's global placement.
+- Placement of the engine within its timing target, detailed placement of
+  the top on the designed floorplan, and `signoff run --early` on the placed
+  engine and on the top's global placement.
 
 Open:
 
-- The top's placed timing: -5.06 ns at the resizing stage, from the sum
-  arbiter's one-cycle grant over four beat FIFOs and the shared multiplier of
-  the tracking-energy reciprocal square root (`runs/top_place_1.rst`). Its
-  detailed placement stopped on 71 repair cells in the channel between
-  `u_engine0` and `u_engine1`.
+- The top's placed timing: -2.43 ns after detailed placement, against the
+  target of -0.43 ns. The worst paths run from the link ingress's state
+  through the core control's command decode to the status counters, then the
+  arbiter's header FIFO and the divide's operand register
+  (`runs/top_place_1.rst`, top place 2). A first round of RTL fixes took it
+  from -5.06 ns.
 
 - Clock trees, routing, GDS and the whole sign-off run at both levels. No
   timing figure here has parasitics from a routed layout.

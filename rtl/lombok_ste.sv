@@ -72,6 +72,7 @@ module lombok_ste (
   logic                    go_seeking;
   logic                    clear;
   logic [1:0]              ingress_state;
+  logic                    ingress_idle_q;
   logic                    tag_error;
   logic                    frame_done;
   logic                    result_taken;
@@ -206,7 +207,7 @@ module lombok_ste (
     .set_valid,
     .set_enable,
     .set_start,
-    .ingress_state,
+    .ingress_idle_q,
     .tag_error,
     .frame_done,
     .result_taken,
@@ -239,6 +240,7 @@ module lombok_ste (
     .go_seeking,
     .clear,
     .state(ingress_state),
+    .idle(ingress_idle_q),
     .tag_error,
     .frame_done,
     .in_valid,

@@ -6,7 +6,7 @@ module ste_core_control (
   input  logic        set_enable,
   input  logic        set_start,
 
-  input  logic [1:0]  ingress_state,
+  input  logic        ingress_idle_q,
   input  logic        tag_error,
   input  logic        frame_done,
   input  logic        result_taken,
@@ -24,16 +24,17 @@ module ste_core_control (
   output logic [31:0] estimates
 );
 
-  localparam logic [1:0] STATE_IDLE = 2'd0;
-
   localparam int CLEAR_CYCLES = 13;
 
   logic       ingress_idle;
   logic       clear_start;
+  logic       clear_start_q;
   logic [3:0] clear_count;
+  logic       tag_error_q;
+  logic       frame_done_q;
 
   // control set decode
-  assign ingress_idle = !core_ready || ingress_state == STATE_IDLE;
+  assign ingress_idle = !core_ready || ingress_idle_q;
 
   assign command = go_idle || go_armed || go_seeking;
   assign go_idle = set_valid && !set_enable && !ingress_idle;
@@ -45,20 +46,37 @@ module ste_core_control (
   // clear sequence
   // clear runs one cycle ahead of ctl_clear, so that no in_ beat or center reply leaves in the
   // cycle in which an engine first sees ctl_clear
+  // the count loads one cycle after its start and stands for the full count while clear_start_q
+  // is high, which keeps the link decode off the counter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clear_start_q <= 1'b0;
       clear_count <= 4'd0;
       clear <= 1'b0;
       ctl_clear <= 4'd0;
     end else begin
-      if (clear_start) begin
-        clear_count <= 4'(CLEAR_CYCLES);
+      clear_start_q <= clear_start;
+
+      if (clear_start_q) begin
+        clear_count <= 4'(CLEAR_CYCLES - 1);
       end else if (clear_count != 4'd0) begin
         clear_count <= clear_count - 4'd1;
       end
 
-      clear <= clear_start || clear_count > 4'd1;
-      ctl_clear <= {4{clear_count >= 4'(CLEAR_CYCLES - 7)}};
+      clear <= clear_start || clear_start_q || clear_count > 4'd1;
+      ctl_clear <= {4{clear_start_q || clear_count >= 4'(CLEAR_CYCLES - 7)}};
+    end
+  end
+
+  // status events
+  // the counters are only read through the status handshake, so they count one cycle late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_error_q <= 1'b0;
+      frame_done_q <= 1'b0;
+    end else begin
+      tag_error_q <= tag_error;
+      frame_done_q <= frame_done;
     end
   end
 
@@ -79,11 +97,11 @@ module ste_core_control (
         frames <= 16'd0;
         estimates <= 32'd0;
       end else begin
-        if (tag_error && tag_errors != 8'hff) begin
+        if (tag_error_q && tag_errors != 8'hff) begin
           tag_errors <= tag_errors + 8'd1;
         end
 
-        if (frame_done && frames != 16'hffff) begin
+        if (frame_done_q && frames != 16'hffff) begin
           frames <= frames + 16'd1;
         end
 

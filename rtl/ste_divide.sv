@@ -14,6 +14,7 @@ module ste_divide (
 );
 
   typedef enum logic [2:0] {
+    PHASE_SEED,
     PHASE_SEED_PRODUCT,
     PHASE_CORRECTION,
     PHASE_RECIPROCAL_PRODUCT,
@@ -46,7 +47,7 @@ module ste_divide (
   logic                numerator_clk;
   logic                product_clk;
 
-  // phase sequence, one estimate every six cycles
+  // phase sequence, one estimate every seven cycles
   assign done = busy_q && phase_q == PHASE_QUOTIENT;
   assign finish = done && !hold;
   assign ready = !busy_q || finish;
@@ -54,13 +55,13 @@ module ste_divide (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
-      phase_q <= PHASE_SEED_PRODUCT;
+      phase_q <= PHASE_SEED;
     end else if (clear) begin
       busy_q <= 1'b0;
-      phase_q <= PHASE_SEED_PRODUCT;
+      phase_q <= PHASE_SEED;
     end else if (start) begin
       busy_q <= 1'b1;
-      phase_q <= PHASE_SEED_PRODUCT;
+      phase_q <= PHASE_SEED;
     end else if (finish) begin
       busy_q <= 1'b0;
     end else if (busy_q && !done) begin
@@ -70,9 +71,11 @@ module ste_divide (
 
   // D normalized to [2^20, 2^21), N with it
   assign normalized = denominator << shift;
-  assign index = normalized[19:14];
 
   // reciprocal seed, table written by scripts/gen_tables.py
+  // the seed is looked up from the registered Dn in its own cycle
+  assign index = operand_a_q[19:14];
+
   always_comb begin
     case (index)
       // begin reciprocal seed table
@@ -147,7 +150,7 @@ module ste_divide (
 
   // operands, reused as the steps free them
   assign load_a = start || (busy_q && (phase_q == PHASE_CORRECTION || phase_q == PHASE_RECIPROCAL));
-  assign load_b = start || (busy_q && phase_q == PHASE_RECIPROCAL);
+  assign load_b = busy_q && (phase_q == PHASE_SEED || phase_q == PHASE_RECIPROCAL);
 
   ste_clock_gate u_operand_a_gate (
     .clk,
@@ -181,7 +184,7 @@ module ste_divide (
   end
 
   always_ff @(posedge operand_b_clk) begin
-    if (start) begin
+    if (phase_q == PHASE_SEED) begin
       operand_b_q <= seed;
     end else begin
       operand_b_q <= total[32:16];

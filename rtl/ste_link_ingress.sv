@@ -16,6 +16,7 @@ module ste_link_ingress (
   input  logic             go_seeking,
   input  logic             clear,
   output logic [1:0]       state,
+  output logic             idle,
   output logic             tag_error,
   output logic             frame_done,
 
@@ -43,7 +44,7 @@ module ste_link_ingress (
   logic        push;
   logic        pop;
   logic [1:0]  skid_count;
-  logic [1:0]  skid_count_next;
+  logic [2:0]  skid_occupancy;
   logic [31:0] head_data;
   logic [4:0]  head_line;
   logic [7:0]  head_frame;
@@ -56,9 +57,11 @@ module ste_link_ingress (
   logic [3:0]  in_ready_q;
 
   logic [1:0]  state_now;
-  logic [12:0] count_now;
+  logic [1:0]  state_next;
   logic        tags_match;
   logic        ensemble_start;
+  logic        wants_held;
+  logic        wants_command;
   logic        wants_send;
   logic        send;
   logic        discard;
@@ -81,7 +84,11 @@ module ste_link_ingress (
     end else begin
       bf_valid_q <= bf_valid;
       bf_ready_q <= bf_ready;
-      bf_ready <= core_ready && skid_count_next <= 2'(SKID_DEPTH - 2);
+      if (pop) begin
+        bf_ready <= core_ready && skid_occupancy <= 3'(SKID_DEPTH - 1);
+      end else begin
+        bf_ready <= core_ready && skid_occupancy <= 3'(SKID_DEPTH - 2);
+      end
     end
   end
 
@@ -95,7 +102,7 @@ module ste_link_ingress (
   // bf_ready stays high only while at most one entry is taken, which leaves room for the beat in
   // the port flip-flops and the beat accepted in the cycle in which bf_ready falls
   assign push = bf_valid_q && bf_ready_q;
-  assign skid_count_next = skid_count + 2'(push) - 2'(pop);
+  assign skid_occupancy = 3'(skid_count) + 3'(push);
 
   ste_fifo #(
     .WIDTH(45),
@@ -114,66 +121,85 @@ module ste_link_ingress (
 
   assign head_valid = skid_count != 2'd0;
 
+  // beat checks against the held state
+  assign tags_match = head_line == {beat_count[12:10], beat_count[1:0]}
+                   && (beat_count == 13'd0 || head_frame == frame_tag_q);
+  assign ensemble_start = head_line == 5'd0 && head_frame == 8'd0;
+
+  always_comb begin
+    case (state)
+      STATE_ARMED: wants_held = ensemble_start;
+      STATE_SEEKING: wants_held = ensemble_start && previous_nonzero;
+      STATE_RUNNING: wants_held = tags_match;
+      default: wants_held = 1'b0;
+    endcase
+  end
+
   // a command takes effect on the beat at the head in the same cycle
   always_comb begin
     state_now = state;
+    wants_command = 1'b0;
     if (go_idle) begin
       state_now = STATE_IDLE;
     end else if (go_armed) begin
       state_now = STATE_ARMED;
+      wants_command = ensemble_start;
     end else if (go_seeking) begin
       state_now = STATE_SEEKING;
+      wants_command = ensemble_start && previous_nonzero;
     end
   end
 
-  assign count_now = command ? 13'd0 : beat_count;
-
-  // tag check
-  assign tags_match = head_line == {count_now[12:10], count_now[1:0]}
-                   && (count_now == 13'd0 || head_frame == frame_tag_q);
-  assign ensemble_start = head_line == 5'd0 && head_frame == 8'd0;
-
-  always_comb begin
-    case (state_now)
-      STATE_ARMED: wants_send = ensemble_start;
-      STATE_SEEKING: wants_send = ensemble_start && previous_nonzero;
-      STATE_RUNNING: wants_send = tags_match;
-      default: wants_send = 1'b0;
-    endcase
-  end
-
-  // a beat that starts an ensemble waits while a command or a clear is under way
-  assign send = head_valid && wants_send && !command && !clear && in_ready_q[head_line[1:0]];
+  // a beat that starts an ensemble waits while a command or a clear is under way, so a sent
+  // beat always sees the held state and count and the command decode stays off its path
+  assign wants_send = command ? wants_command : wants_held;
+  assign send = head_valid && wants_held && !command && !clear && in_ready_q[head_line[1:0]];
   assign discard = head_valid && !wants_send;
   assign pop = send || discard;
-  assign tag_error = discard && state_now == STATE_RUNNING;
-  assign frame_done = send && count_now == 13'h1fff;
+  assign tag_error = head_valid && !wants_held && !command && state == STATE_RUNNING;
+  assign frame_done = send && beat_count == 13'h1fff;
 
   // a zero tag at beat 0 restarts the ensemble, so only the frame after a reference is first
-  assign beat_first = count_now == 13'd0 ? head_frame != 8'd0 && frame_tag_q == 8'd0 : first_q;
+  assign beat_first = beat_count == 13'd0 ? head_frame != 8'd0 && frame_tag_q == 8'd0 : first_q;
 
   // ingress state
+  always_comb begin
+    if (send) begin
+      state_next = STATE_RUNNING;
+    end else if (discard) begin
+      state_next = state_now == STATE_IDLE ? STATE_IDLE : STATE_SEEKING;
+    end else begin
+      state_next = state_now;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
+      idle <= 1'b1;
+    end else begin
+      state <= state_next;
+      idle <= state_next == STATE_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       beat_count <= 13'd0;
       frame_tag_q <= 8'd0;
       first_q <= 1'b0;
       previous_nonzero <= 1'b0;
     end else if (send) begin
-      state <= STATE_RUNNING;
-      beat_count <= count_now + 13'd1;
-      if (count_now == 13'd0) begin
+      beat_count <= beat_count + 13'd1;
+      if (beat_count == 13'd0) begin
         frame_tag_q <= head_frame;
         first_q <= beat_first;
       end
     end else if (discard) begin
-      state <= state_now == STATE_IDLE ? STATE_IDLE : STATE_SEEKING;
       beat_count <= 13'd0;
       previous_nonzero <= head_frame != 8'd0;
-    end else begin
-      state <= state_now;
-      beat_count <= count_now;
+    end else if (command) begin
+      beat_count <= 13'd0;
     end
   end
 
@@ -197,7 +223,7 @@ module ste_link_ingress (
 
   always_ff @(posedge stage_clk) begin
     stage_data <= head_data;
-    stage_beat <= count_now[9:2];
+    stage_beat <= beat_count[9:2];
     stage_line <= head_line[4:2];
     stage_ref <= head_frame == 8'd0;
     stage_first <= beat_first;

@@ -69,6 +69,8 @@ module ste_peak_fit (
   logic [ENTRY_WIDTH-1:0]    push_entry;
   logic [ENTRY_WIDTH-1:0]    head;
   logic [2:0]                count;
+  logic [2:0]                count_next;
+  logic                      finish_next;
   logic                      start;
   logic                      divide_ready;
   logic                      divide_done;
@@ -122,7 +124,19 @@ module ste_peak_fit (
   endfunction
 
   // a kernel may only finish while the queue has room for it
-  assign in_ready = (count + 3'(finish_q)) < 3'd4;
+  assign count_next = count + 3'(finish_q) - 3'(start);
+  assign finish_next = take && in_pair == 3'd5;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready <= 1'b1;
+    end else if (clear) begin
+      in_ready <= 1'b1;
+    end else begin
+      in_ready <= (count_next + 3'(finish_next)) < 3'd4;
+    end
+  end
+
   assign take = in_valid && in_ready;
 
   // running peak, ties to the position nearest the center, then the lower one
@@ -189,7 +203,7 @@ module ste_peak_fit (
     end else if (clear) begin
       finish_q <= 1'b0;
     end else begin
-      finish_q <= take && in_pair == 3'd5;
+      finish_q <= finish_next;
     end
   end
 

@@ -41,6 +41,7 @@ module ste_sum_arbiter (
 
   logic                    active_q;
   logic [1:0]              engine_q;
+  logic [3:0]              engine_select_q;
   logic [2:0]              beat_q;
   logic                    next_valid_q;
   logic [1:0]              next_engine_q;
@@ -69,7 +70,7 @@ module ste_sum_arbiter (
     logic                    pop_last;
     logic [3:0]              queue_count;
     logic [1:0]              complete;
-    logic [3:0]              occupancy_next;
+    logic [3:0]              occupancy;
 
     ste_clock_gate u_capture_gate (
       .clk,
@@ -88,7 +89,7 @@ module ste_sum_arbiter (
     end
 
     assign push = capture_valid && !clear;
-    assign pop = advance && engine_q == 2'(e);
+    assign pop = advance && engine_select_q[e];
     assign pop_last = pop && kernel_end;
 
     ste_fifo #(
@@ -121,7 +122,7 @@ module ste_sum_arbiter (
       .count()
     );
 
-    assign occupancy_next = queue_count + 4'(capture_valid) - 4'(pop);
+    assign occupancy = queue_count + 4'(capture_valid);
     assign available[e] = complete != 2'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -131,7 +132,7 @@ module ste_sum_arbiter (
         sum_ready[e] <= 1'b0;
       end else begin
         capture_valid <= sum_valid[e] && !clear;
-        sum_ready[e] <= occupancy_next <= 4'(ENTRIES - 5);
+        sum_ready[e] <= pop ? occupancy <= 4'(ENTRIES - 4) : occupancy <= 4'(ENTRIES - 5);
         if (clear) begin
           complete <= 2'd0;
         end else begin
@@ -179,6 +180,7 @@ module ste_sum_arbiter (
     if (!rst_n) begin
       active_q <= 1'b0;
       engine_q <= 2'd0;
+      engine_select_q <= 4'd0;
       beat_q <= 3'd0;
       out_valid <= 1'b0;
     end else if (clear) begin
@@ -189,6 +191,7 @@ module ste_sum_arbiter (
       if (start) begin
         active_q <= 1'b1;
         engine_q <= next_engine_q;
+        engine_select_q <= 4'd1 << next_engine_q;
       end else if (advance && kernel_end) begin
         active_q <= 1'b0;
       end

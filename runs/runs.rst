@@ -70,6 +70,16 @@ before routing.
      - 38.2%
      - not run
      - die 8.95 mm2, 91% with the engines
+   * - top place 3 (in `top place 1 <top_place_1.rst>`_)
+     - 6bcf7c5
+     - top
+     - detailed placement
+     - -4.01
+     - -259.86
+     - -0.10
+     - not read
+     - not run
+     - die 8.95 mm2
    * - `mutants <mutants.rst>`_
      - 0f7fdce
      - top

@@ -82,3 +82,27 @@ divide's operand register (-1.12 ns). The gap to the target of -0.43 ns stays
 open; the status counters can take their increments a cycle later from
 registered pulses, and the other paths need shorter logic in front of their
 registers.
+
+Top placement 3
+---------------
+
+Run: commit 6bcf7c5 (command decode off the send path, registered status
+pulses, one-hot engine select in the arbiter, divide seed in its own cycle),
+same floorplan and flow.
+
+Tool lines::
+
+    worst slack max -4.01
+    worst slack min -0.10
+    tns max -259.86
+    u_sum_arbiter/out_cross1   37 endpoints, worst -4.01
+    u_sum_arbiter/out_energy1  30 endpoints, worst -3.47
+    u_sum_arbiter/sum_ready     2 endpoints, worst -2.02
+
+The control paths of placement 2 are gone, but the arbiter's output
+multiplexer got worse: the one-hot engine select now drives all 147 bits of
+four engines' queue heads without the buffering that placement alone gives,
+and the output registers sit far from the four beat FIFOs. This run is worse
+than placement 2 and the gap stays open; the next step is to register the
+queue heads per engine next to the FIFOs and select among four registered
+words.

@@ -60,7 +60,8 @@ Open:
   through the core control's command decode to the status counters, then the
   arbiter's header FIFO and the divide's operand register
   (`runs/top_place_1.rst`, top place 2). A first round of RTL fixes took it
-  from -5.06 ns.
+  from -5.06 ns; a second round (top place 3, commit 6bcf7c5) removed those
+  control paths but left -4.01 ns on the arbiter's output multiplexer.
 
 - Clock trees, routing, GDS and the whole sign-off run at both levels. No
   timing figure here has parasitics from a routed layout.

@@ -47,3 +47,12 @@ the same changes. Its survivors are a bank written at beat 0 that beat 2
 overwrites, the choice between two valid status snapshots around a core reset,
 and a product bit of the reciprocal square root that reaches ``y`` only through
 a rare carry. No test was written for the last one.
+
+Run 3 (commit 7410def, after the top's timing rounds) passed the bar with
+three survivors: the two reset-synchronizer survivors above and a new one in
+the sum arbiter, ``bit 0 of 'next_engine_q + 2'(k)' inverted`` in the
+round-robin search (``rtl/ste_sum_arbiter.sv``). That mutant changes the order
+in which the engines' kernels are granted. The bench compares words per line
+and the order between lines is free, so no run can see it; a test of the
+round-robin order itself (every engine granted within four kernels while all
+are ready) has not been written and stays open.

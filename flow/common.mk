@@ -4,7 +4,8 @@ export PLATFORM = ihp-sg13g2
 export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/ihp-sg13g2
 export WORK_HOME = $(PROJECT_ROOT)/build/flow
 export FLOW_VARIANT = base
-export NUM_CORES ?= 4
+# results repeat exactly only at a fixed thread count
+export NUM_CORES = 8
 export OR_SEED = 1937
 export OPENROAD_EXE := $(shell command -v openroad)
 export OPENSTA_EXE := $(shell command -v sta)
@@ -39,3 +40,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+
+# routing and finishing: fill without decap cells, no metrics reports between stages
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

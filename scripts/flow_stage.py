@@ -7,6 +7,7 @@ and the inputs of the stage before it. Dates play no part.
 
 import argparse
 import hashlib
+import os
 import subprocess
 import sys
 import time
@@ -25,11 +26,14 @@ STAGES = {
          ["3_3_place_gp.odb"]),
         ("place_detail", ["place"], ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"],
          ["3_place.odb", "3_place.sdc"]),
-        ("abstract", ["generate_abstract"],
-         ["do-generate_abstract CORNERS=slow", "do-generate_abstract CORNERS=fast",
-          "do-generate_abstract CORNERS=typ"],
-         ["ste_engine.lef", "ste_engine_slow.lib", "ste_engine_fast.lib", "ste_engine_typ.lib"]),
         ("clock_tree", ["cts"], ["do-cts"], ["4_cts.odb"]),
+        ("global_route", ["grt"], ["do-5_1_grt"], ["5_1_grt.odb"]),
+        ("detail_route", ["route"], ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+         ["5_route.odb", "5_route.sdc"]),
+        ("final", ["final"], ["do-finish", "do-gds"], ["6_final.odb", "6_final.gds", "6_final.v", "6_final.spef"]),
+        # each corner's timing view in a session of its own, so that no view takes another corner's delays
+        ("abstract", ["generate_abstract"], [],
+         ["ste_engine.lef", "ste_engine_slow.lib", "ste_engine_fast.lib", "ste_engine_typ.lib"]),
     ],
     "lombok_ste": [
         ("synthesis", ["synth", "netlist only"], ["do-yosys-canonicalize", "do-yosys"], ["1_2_yosys.v"]),
@@ -39,6 +43,10 @@ STAGES = {
         ("place_detail", ["place"], ["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"],
          ["3_place.odb", "3_place.sdc"]),
         ("clock_tree", ["cts"], ["do-cts"], ["4_cts.odb"]),
+        ("global_route", ["grt"], ["do-5_1_grt"], ["5_1_grt.odb"]),
+        ("detail_route", ["route"], ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+         ["5_route.odb", "5_route.sdc"]),
+        ("final", ["final"], ["do-finish", "do-gds"], ["6_final.odb", "6_final.gds", "6_final.v", "6_final.spef"]),
     ],
 }
 
@@ -50,6 +58,8 @@ OWN_VARIABLES = {
     "STE_SCAN_CHAINS": "floorplan",
     "STE_SCAN_PORTS": "floorplan",
     "STE_SDC_FILE": "cts",
+    "STE_ABSTRACT_TCL": "generate_abstract",
+    "STE_VIEW_SDC": "generate_abstract",
 }
 
 # written by the floorplan generator from inputs that are hashed already, or bookkeeping of make. ISSUE_VARIABLES
@@ -90,8 +100,11 @@ def stage_variables():
     return staged
 
 
-def stage_inputs(previous, orfs_stages, environment, staged):
-    """The lines that identify a stage's inputs, with each named file replaced by the hash of its contents."""
+def stage_inputs(previous, orfs_stages, environment, staged, results):
+    """The lines that identify a stage's inputs, with each named file replaced by the hash of its contents.
+
+    Files in the level's own results come from earlier stages, which the previous stage's hash stands for.
+    """
     lines = [f"previous stage {previous}"]
     for name in sorted(environment):
         if name in DERIVED or (name in staged and not staged[name] & set(orfs_stages)):
@@ -101,16 +114,18 @@ def stage_inputs(previous, orfs_stages, environment, staged):
         tokens = environment[name].split()
         for index, token in enumerate(tokens):
             path = Path(token)
-            if path.is_absolute() and path.is_file():
+            if path.is_absolute() and path.is_file() and results not in path.parents:
                 tokens[index] = file_digest(path)
         lines.append(f"{name}={' '.join(tokens)}")
     return "\n".join(lines) + "\n"
 
 
-def run(command, log):
+def run(command, log, environment=None):
     print(f"  {' '.join(command)}", flush=True)
+    if environment is not None:
+        environment = dict(os.environ, **environment)
     with open(log, "a") as handle:
-        process = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+        process = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, env=environment)
     if process.returncode:
         sys.exit(f"error: '{' '.join(command)}' failed, see {log}")
 
@@ -137,7 +152,7 @@ def main():
     previous = ""
     for name, orfs_stages, targets, outputs in stages[: names.index(args.stage) + 1]:
         environment = settings(config)
-        inputs = stage_inputs(previous, orfs_stages, environment, staged)
+        inputs = stage_inputs(previous, orfs_stages, environment, staged, results)
         digest = hashlib.sha256(inputs.encode()).hexdigest()
         stamp = stamps / name
         complete = all((results / output).is_file() for output in outputs)
@@ -165,6 +180,11 @@ def main():
                 targets = [target for target in targets if target != "do-1_synth"]
             run(["openroad", "-python", "-no_init", "-exit", environment["STE_FLOORPLAN_GENERATOR"], args.level,
                  str(results / "1_synth.odb"), str(level_build)], log)
+        if name == "abstract":
+            for corner in ("slow", "fast", "typ"):
+                views = dict(environment, STE_VIEW_CORNER=corner, STE_RESULTS=str(results),
+                             STE_VIEW_LIBS=environment[f"{corner.upper()}_LIB_FILES"])
+                run(["openroad", "-no_init", "-exit", environment["STE_ABSTRACT_TCL"]], log, views)
         for target in targets:
             run(ORFS_MAKE + [f"DESIGN_CONFIG={config}"] + target.split(), log)
 

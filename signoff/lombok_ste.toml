@@ -56,7 +56,7 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.offset]]
-name = ["u_link_ingress/bf_valid_q", "u_link_ingress/bf_ready_q", "u_link_ingress/bf_data_q",
+name = ["u_link_ingress/bf_valid_q", "u_link_ingress/bf_ready", "u_link_ingress/bf_ready_q", "u_link_ingress/bf_data_q",
         "u_link_ingress/bf_line_q", "u_link_ingress/bf_frame_q"]
 reason = "the link budget counts from the clk pin, so its port flip-flops take a short early branch of the tree"
 

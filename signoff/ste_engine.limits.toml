@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000
+cells = 41000
 
 [limits]
 ir_drop_pct = 1.5
@@ -20,3 +20,13 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1700000.0
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.39
+max = 1.41

@@ -42,5 +42,9 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lombok_ste/channels.tcl
 # cells moved out of a channel pile up at its mouth, so legalization may move them further than the default
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 600}
 
-# clock tree
+# clock tree, with the link's port flip-flops on a branch of their own
 export STE_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/lombok_ste/post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lombok_ste/antennas.tcl

@@ -38,5 +38,6 @@ export PLACE_DENSITY = 0.62
 # clock tree
 export STE_SDC_FILE = $(SDC_FILE)
 
-# early abstract for the top
-export ABSTRACT_SOURCE = 3_place
+# timing views and abstract, from the routed database
+export STE_ABSTRACT_TCL = $(PROJECT_ROOT)/scripts/write_abstract.tcl
+export STE_VIEW_SDC = $(SDC_FILE)

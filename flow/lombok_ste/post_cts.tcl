@@ -1,0 +1,89 @@
+# the link's port flip-flops leave the tree for a short branch of their own, because the link budget counts from the
+# clk pin: a root buffer at the pin and one leaf buffer for each eight flops, within the fanout limit of the kit
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_link_ingress/bf_(valid|ready|data|line|frame)(_q)?(\[|\$|$)} [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend flops [list $y $x $inst]
+}
+if {![llength $flops]} {
+  error "no link port flip-flops found"
+}
+set flops [lsort -integer -index 0 $flops]
+
+set root [odb::dbInst_create $block $buffer_master clkbuf_link_root]
+set root_net [odb::dbNet_create $block clk_link_root]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $clock_net
+[$root findITerm X] connect $root_net
+set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$root setLocation [expr {[$core xMin] + 2000}] $root_y
+$root setPlacementStatus PLACED
+
+set leaves 0
+for {set first 0} {$first < [llength $flops]} {incr first 8} {
+  set group [lrange $flops $first [expr {$first + 7}]]
+  set leaf [odb::dbInst_create $block $buffer_master clkbuf_link_$leaves]
+  set leaf_net [odb::dbNet_create $block clk_link_$leaves]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $root_net
+  [$leaf findITerm X] connect $leaf_net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $group {
+    lassign $entry y x inst
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $leaf_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $leaf setPlacementStatus PLACED
+  incr leaves
+}
+if {$leaves > 8} {
+  error "link branch needs $leaves leaf buffers, more than one root buffer can drive"
+}
+puts "link branch: [llength $flops] port flip-flops on $leaves leaf buffers"
+
+# leaf buffers of the main tree that lost all their loads
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_8" && ![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  puts "link branch: removing unloaded clock buffer [$inst getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+global_connect
+detailed_placement
+
+# port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(STE_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose

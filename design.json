@@ -24,7 +24,8 @@
     "rtl/ste_register_file.sv",
     "rtl/ste_core_control.sv",
     "rtl/ste_link_ingress.sv",
-    "rtl/ste_sum_arbiter.sv",
+    "rtl/ste_sum_merge.sv",
+    "rtl/ste_column_merge.sv",
     "rtl/ste_rsqrt.sv",
     "rtl/ste_normalizer.sv",
     "rtl/ste_divide.sv",

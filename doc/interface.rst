@@ -156,10 +156,9 @@ Result word
      - invalid estimate
 
 Each tracking frame gives 32 result words for each of its 32 lines. The words
-of one line leave in kernel order, and the lines of one frame leave before the
-lines of the next frame that share their engine. Words of lines on different
-engines interleave in an order that depends on timing and is not specified.
-A reference frame gives no result words.
+of one line leave in kernel order, frame after frame. Words of different lines
+may leave in any order, because the estimates of all four engines meet in one
+merge and one fit queue. A reference frame gives no result words.
 
 Register port
 -------------
@@ -406,9 +405,15 @@ Flow control
 ``in_`` and ``sum_`` are valid/ready streams with a registered ready. The sender
 may drive a beat in a cycle only if the ready that it captured at the start of
 that cycle is high, so a beat can follow a falling ready by two cycles, and
-beats already in the port flip-flops arrive later still. The receiver therefore
-lowers ready while fewer than five entries of its input buffer are free. A beat
-is taken when it arrives with valid high. There is no other handshake.
+beats already in the port flip-flops arrive later still. A beat is taken when it
+arrives with valid high. There is no other handshake.
+
+The engine lowers ``in_ready`` while fewer than five entries of its input buffer
+are free. The top keeps ``sum_ready`` high for the next cycle only if every beat
+of that engine in its capture flip-flops and its buffer of four beats leaves in
+the current cycle, because four more beats can follow (specification, section
+Sum buffer depth). The top reads ``sum_line``, ``sum_kernel``, ``sum_center``
+and ``sum_track_energy`` only on a beat with ``sum_pair`` 0.
 
 The center reply follows its request within 24 cycles, and an engine has at most
 two requests outstanding. The top serves center requests ahead of table writes.

@@ -300,13 +300,18 @@ Shared unit
      - port flip-flops at the west edge, registered ``bf_ready``, skid buffer,
        beat count and tag check, demultiplexer by ``line mod 4``, two register
        stages of distribution to the engines
-   * - ``ste_sum_arbiter``
-     - round-robin over the four engines' sum streams, whole kernels at a time
+   * - ``ste_column_merge``
+     - capture flip-flops and a buffer of four beats for each of a column's two
+       engines, beside their pins, and the column's merge stage
+   * - ``ste_sum_merge``
+     - two inputs served in turn into a two-entry stage with a registered
+       ready, in each column merge and in front of the normalizer
    * - ``ste_normalizer``
-     - two identical pipes, one window position each per cycle
+     - one pipe at 3 lanes and two at 4 and 6 lanes, one window position each
+       per cycle, with each engine's normalized ``Et``
    * - ``ste_peak_fit``
-     - peak over 12 positions, queue of four estimates, divide, result word and
-       new center
+     - each engine's partial kernel, queue of four estimates, divide, result
+       word and new center
    * - ``ste_center_server``
      - center requests and writes on the prior table
    * - ``ste_result_egress``
@@ -317,15 +322,248 @@ Shared unit
      - handshake crossings of the control and status sets
 
 The engines end their passes within a few cycles of each other, so lag sums,
-and then whole estimates, arrive in bursts of four. Two normalizer pipes take two
-positions a cycle against a need of ``N / 4`` (1.5 at 6 lanes). The divide takes
-a new estimate every 7 cycles or less from a queue of four, so the four
-estimates of one kernel period (32 cycles at 6 lanes) are done before the next
-four arrive. The top's units are sized for 6 lanes whatever ``LANES`` is.
+and then whole estimates, arrive in bursts of four. The normalizer must take
+12 positions of four engines every ``192 / N`` cycles, that is ``N / 4``
+positions a cycle: 0.75 at 3 lanes, which one pipe meets, and 1.0 and 1.5 at
+4 and 6 lanes, which take two. The divide takes a new estimate every 7 cycles
+or less from a queue of four, so the four estimates of one kernel period (32
+cycles at 6 lanes) are done before the next four arrive. The merges, the peak
+unit and the fit are sized for 6 lanes whatever ``LANES`` is.
 
 A stall propagates back from the result stream: a full result FIFO stops the
-fit, the normalizer and the arbiter, a full sum buffer stops an engine's lanes,
-and a full kernel buffer lowers ``in_ready`` and then ``bf_ready``.
+fit, a full fit queue stops the normalizer, the normalizer stops the merges,
+a full buffer at the top lowers ``sum_ready``, a full sum buffer stops an
+engine's lanes, and a full kernel buffer lowers ``in_ready`` and then
+``bf_ready``.
+
+Sum path
+~~~~~~~~
+
+An engine sends its lag sums as they leave its sum output, one pair of window
+positions a beat and the six beats of a kernel in pair order. The top uses the
+line, kernel, center and ``Et`` of a kernel from its first beat (pair 0) only.
+It keeps no queue of whole kernels. The four streams are merged beat by beat in
+two registered levels that follow the floorplan, and each merged beat carries
+its engine number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - instance
+     - module
+     - input 0, input 1
+     - placement
+   * - ``u_column_merge0``
+     - ``ste_column_merge``
+     - ``u_engine0``, ``u_engine2``
+     - spine, between the pins of the west column's engines
+   * - ``u_column_merge1``
+     - ``ste_column_merge``
+     - ``u_engine1``, ``u_engine3``
+     - spine, between the pins of the east column's engines
+   * - ``u_center_merge``
+     - ``ste_sum_merge``
+     - ``u_column_merge0``, ``u_column_merge1``
+     - middle of the spine, in front of the normalizer
+
+A column merge captures each engine's ``sum_`` ports in flip-flops beside the
+pins and keeps up to four beats of each engine in its own buffer. The kernel's
+line, kernel, center and ``Et`` are held in a header register per engine, loaded
+from the pins with each first beat and read as that beat leaves the buffer.
+The next first beat cannot overwrite it early, because five beats lie between
+two first beats of an engine and the buffer holds four. The column's
+``ste_sum_merge`` (``u_merge``) takes the two buffers into a two-entry stage,
+and the center merge takes the two column stages into a third stage, whose
+output feeds the normalizer. The engine number of a merged beat is
+``2 * input of the column merge + input of the center merge``.
+
+A two-entry stage holds a main entry, which drives its output, and a skid
+entry. Its ready to the level before is the registered state of the skid entry,
+so a beat already taken in a cycle in which the output stalls goes to the skid
+entry. A stall from the normalizer therefore stops the center merge from taking
+beats one cycle after it starts, each column merge one cycle later, and reaches
+an engine's ``sum_ready`` only as that engine's buffer fills. No path runs in
+one cycle from the normalizer's ready across the spine to a column.
+
+Each merge serves its two inputs in turn. While both offer a beat it takes
+them alternately, and a single offering input is taken at once. A waiting beat
+is therefore passed over at most once at each level, within the rule that no
+engine with a beat waiting is passed over more than three times.
+``ste_sum_merge`` asserts that rule at each input. The assertion counts the
+beats taken from the other input while a beat waits, and a fourth one fails the
+testbench run. A merge that serves input 0 first trips it in the
+``hold_results`` run (``scripts/fairness_failure.sh`` with the patch in
+``tests/cases/merge_priority``).
+
+Sum buffer depth
+~~~~~~~~~~~~~~~~
+
+``sum_`` has a registered ready at both ends. The loop that a ready decision
+travels holds four flip-flops: ``sum_ready`` in the column merge, ``ready_q`` in
+the engine's ``ste_sum_output``, the engine's ``sum_valid`` port flip-flop and
+the column merge's ``capture_valid``. The engine decides to send in a cycle in
+which ``ready_q`` is high and two sums are ready, and drives ``sum_valid`` in the
+next cycle. The top keeps ``sum_ready`` high for the next cycle only if every
+beat of that engine in its capture register and buffer leaves in the current
+cycle.
+
+The table follows an engine with sums waiting and a column merge that takes
+nothing, from a cycle ``n`` in which the top holds no beat of the engine and a
+beat (1) is on ``sum_valid``. The ``sum_ready`` column gives the flip-flop's
+value and the value decided for the next cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - cycle
+     - ``sum_ready``
+     - ``ready_q``
+     - send decided
+     - ``sum_valid``
+     - capture
+     - buffer
+   * - ``n``
+     - high, stays high
+     - high
+     - 2
+     - 1
+     - empty
+     - empty
+   * - ``n+1``
+     - high, falls
+     - high
+     - 3
+     - 2
+     - 1
+     - empty
+   * - ``n+2``
+     - low
+     - high
+     - 4
+     - 3
+     - 2
+     - 1
+   * - ``n+3``
+     - low
+     - low
+     - none
+     - 4
+     - 3
+     - 1, 2
+   * - ``n+4``
+     - low
+     - low
+     - none
+     -
+     - 4
+     - 1, 2, 3
+   * - ``n+5``
+     - low
+     - low
+     - none
+     -
+     -
+     - 1, 2, 3, 4
+
+Four beats can therefore follow the last cycle in which the top saw nothing
+held, one for each flip-flop of the loop, and the buffer holds exactly four.
+A smaller buffer would lose the fourth beat whenever the merge stalls, and a
+larger one would not let the engine send more often, since the ready is only
+raised again once the buffer is empty. One engine alone can still pass four
+beats in every eight cycles, against a need of six beats per kernel period (32
+cycles at 6 lanes).
+
+Normalizer
+~~~~~~~~~~
+
+The normalizer has one pipe at 3 lanes and two at 4 and 6 lanes (``PIPES`` in
+``lombok_ste``, from ``LANES``). A pipe forms ``rho`` for one window position a
+cycle in nine stages, which advance together and stop together while the last
+one is held. With one pipe a beat takes two cycles, position ``2p`` first, and
+the normalizer takes the beat from the center merge with its second position.
+With two pipes a beat takes one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - stage
+     - registers
+   * - 1
+     - ``Ch``, formed from ``C(d)`` with ``st + sr`` on the way in, and the
+       mantissa ``m`` of ``Er(d)``, and of ``Et`` for a first beat
+   * - 2 to 4
+     - table seed and ``m * q`` in carry-save form, then ``p``, then the
+       Newton-Raphson product in carry-save form, for ``Er(d)`` and for the
+       first beat's ``Et``
+   * - 5
+     - ``yr`` and ``yt``
+   * - 6
+     - ``yt * yr`` in carry-save form
+   * - 7
+     - ``P``
+   * - 8
+     - ``Ch * P`` in carry-save form
+   * - 9
+     - ``rho``
+
+``Et`` is normalized once per kernel, from the kernel's first beat. The ``Et``
+reciprocal square root has a multiplier for each of its two products and takes
+a first beat in every cycle, because first beats of different engines can
+follow each other two cycles apart with one pipe and one cycle apart with two.
+Each engine's ``(st, yt)`` is held in the normalizer: ``st`` is loaded as the
+first beat enters the pipe and ``yt`` as it enters stage 5, and every later
+beat of the engine reads the engine's copy. The merges and the pipe keep each
+engine's beats in order, so a beat always reads the copy that its own kernel's
+first beat left. A zero ``Et`` (``st`` = 18) forces ``Ch`` to 0.
+
+Peak and fit
+~~~~~~~~~~~~
+
+The peak unit keeps one partial kernel for each engine and updates the one of
+the step's engine with every step from the normalizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - register
+     - content
+   * - ``best``, ``best_index``
+     - running peak and its window position, under the tie rule
+   * - ``left``
+     - ``rho`` of the position before the peak
+   * - ``right``, ``right_pending``
+     - ``rho`` of the position after the peak, pending until it arrives
+   * - ``last``
+     - the engine's own last ``rho``, which becomes ``left`` when the next
+       position is a new peak, also when another engine's steps came between
+   * - ``all_energy_zero``, ``track_zero``
+     - every ``Er(d)`` so far is 0, ``Et`` is 0
+   * - ``line``, ``kernel``, ``center``
+     - tags of the kernel
+
+Position 0 starts a new partial kernel. An estimate is complete when its
+engine's position 11 has been normalized. Its partial kernel is then copied to
+the finished register, and in the next cycle the validity, the fit terms and the
+correlation are formed and the estimate enters the queue of four ahead of the
+divide. The peak unit's ready to the normalizer is registered and falls while
+the queue could not take one more estimate. The divide takes the queue's head
+every 7 cycles or less.
+
+Each engine's positions arrive in order, and an engine's kernels complete in
+order, so each line's results leave in kernel order. Results of different lines
+may leave in any order.
+
+A clear (disable, start or tag error) or a core reset empties the capture
+registers, the buffers, the merge stages, the normalizer and the peak unit's
+finished estimate, queue and divide, together with the engines. The partial
+kernels and the held ``(st, yt)`` are not reset. An engine starts again with
+pair 0 of a new kernel after a clear, which reloads them before any later beat
+reads them, so no partial kernel of one ensemble is finished with positions of
+the next.
 
 Clocks, resets and modes
 ------------------------
@@ -440,8 +678,9 @@ The engines stand in two rows, ``u_engine0`` and ``u_engine1`` in the north and
 ``u_engine2`` and ``u_engine3`` mirrored in the south, so that all engine pins
 face a horizontal spine between the rows. The spine holds all top logic and the
 prior table, ordered from west to east as the data flows: link ingress,
-arbiter, normalizer, peak and fit with the table in the middle, and result
-egress. The register file sits in the middle of the spine and is reached from
+the merges, normalizer, peak and fit with the table in the middle, and result
+egress. Each column merge sits between the pins of its column's two engines,
+and the center merge in front of the normalizer. The register file sits in the middle of the spine and is reached from
 the north edge through the channel between ``u_engine0`` and ``u_engine1``,
 whose pins are placed on Metal2 and Metal4. The channels between the engines of
 a row are plain routing channels of at most 40 um. The top routes up to

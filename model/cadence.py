@@ -1,107 +1,197 @@
 import random
 import sys
+from dataclasses import dataclass, field
 
 ENGINES = 4
-KERNEL_PERIOD = 32
+POSITIONS = 12
+PASS_CYCLES = 16
+RESULT_LATENCY = 3
 SKEW = 3
-BEATS = 6
-NORMALIZER_STAGES = 4
-PEAK_STAGES = 1
-CYCLES = 10_000
-WINDOW = (1024, 9216)
+NORMALIZER_STAGES = 9
+FIT_QUEUE = 4
+KERNELS = 48
+HOLD_START = 1000
 
 
-def simulate(queue_depth, divide_interval, whole_kernels=True, seed=1):
+@dataclass
+class Beat:
+    engine: int
+    pair: int
+
+
+@dataclass
+class Engine:
+    lanes: int
+    start: int
+    next_pass: int = 0
+    results: list = field(default_factory=list)
+    count: int = 0
+    reserved: int = 0
+    sent: int = 0
+    ready_q: bool = False
+    port: Beat = None
+    stalls: int = 0
+
+    def entries(self):
+        # two passes of lag sums, and two more at three lanes, where a pair spans two passes
+        return 2 * self.lanes + 2 if self.lanes % 2 else 2 * self.lanes
+
+
+@dataclass
+class Stage:
+    main: Beat = None
+    skid: Beat = None
+    last: int = 1
+
+    def select(self, offers):
+        # inputs in turn, and nothing while the skid entry is full
+        if self.skid is not None or not any(offers):
+            return None
+        if all(offers):
+            return 1 - self.last
+        return offers.index(True)
+
+    def update(self, index, chosen, out_ready):
+        if self.main is None or out_ready:
+            self.main = self.skid if self.skid is not None else chosen
+            self.skid = None
+        elif chosen is not None:
+            self.skid = chosen
+        if index is not None:
+            self.last = index
+
+
+def simulate(lanes, pipes, divide_interval, depth=4, hold=0, seed=1):
     rng = random.Random(seed)
-    slip = [0] * ENGINES
-    kernel = [0] * ENGINES
-    held = [None] * ENGINES
-    finish = [rng.randint(0, SKEW) for _ in range(ENGINES)]
-    remaining = [0] * ENGINES
-    pointer = 0
-    arrivals = {}
+    engines = [Engine(lanes, start=rng.randint(0, SKEW)) for _ in range(ENGINES)]
+    capture = [None] * ENGINES
+    buffers = [[] for _ in range(ENGINES)]
+    sum_ready = [False] * ENGINES
+    columns = [Stage(), Stage()]
+    center = Stage()
+    half = 0
+    pipe = [None] * NORMALIZER_STAGES
+    peak_ready = True
+    finish_q = None
     queue = []
-    next_accept = 0
-    figures = {"lost": 0, "stall": 0, "depth": 0, "accepted": 0, "latency": 0}
+    divide_free = 0
+    estimates = [[] for _ in range(ENGINES)]
+    figures = {"overflow": 0, "buffer": 0, "queue": 0}
+    limit = 4 * KERNELS * POSITIONS // lanes * PASS_CYCLES
 
-    for cycle in range(CYCLES):
-        # engines finish kernels into their sum buffers
-        for engine in range(ENGINES):
-            if cycle < finish[engine]:
-                continue
-            if held[engine] is not None:
-                slip[engine] += 1
-                figures["stall"] += 1
-                finish[engine] += 1
-                continue
-            held[engine] = cycle
-            remaining[engine] = BEATS
-            kernel[engine] += 1
-            finish[engine] = KERNEL_PERIOD * kernel[engine] + rng.randint(0, SKEW) + slip[engine]
-
-        # round robin, one lag pair a cycle into the two normalizer pipes
-        for step in range(ENGINES):
-            engine = (pointer + step) % ENGINES
-            if held[engine] is None:
-                continue
-            remaining[engine] -= 1
-            pointer = engine if whole_kernels else (engine + 1) % ENGINES
-            if remaining[engine] == 0:
-                arrivals.setdefault(cycle + 1 + NORMALIZER_STAGES + PEAK_STAGES, []).append(held[engine])
-                held[engine] = None
-                pointer = (engine + 1) % ENGINES
+    for cycle in range(limit):
+        if min(len(times) for times in estimates) >= KERNELS:
             break
 
-        # divide takes the queue head first, so a full queue can take an arrival in the same cycle
-        if queue and cycle >= next_accept:
-            started = queue.pop(0)
-            next_accept = cycle + divide_interval
-            figures["latency"] = max(figures["latency"], cycle - started)
-            if WINDOW[0] <= cycle < WINDOW[1]:
-                figures["accepted"] += 1
-        for started in arrivals.pop(cycle, []):
-            if len(queue) < queue_depth:
-                queue.append(started)
-            else:
-                figures["lost"] += 1
-        figures["depth"] = max(figures["depth"], len(queue))
+        # engine sum outputs send a pair while their registered ready is high
+        sends = [engine.ready_q and engine.count >= 2 for engine in engines]
 
-    periods = (WINDOW[1] - WINDOW[0]) / KERNEL_PERIOD
-    figures["rate"] = figures["accepted"] / periods
-    figures["pass"] = figures["lost"] == 0 and figures["stall"] == 0 and figures["rate"] >= ENGINES - 0.02
+        # column merges take from the buffers, the center merge from the columns
+        column_index = [columns[c].select([bool(buffers[c]), bool(buffers[c + 2])]) for c in range(2)]
+        center_index = center.select([columns[0].main is not None, columns[1].main is not None])
+
+        # the normalizer takes a beat in 2 / pipes steps
+        advance = pipe[-1] is None or peak_ready
+        step = center.main if advance else None
+        normalizer_ready = advance and (pipes == 2 or half == 1)
+        peak_step = pipe[-1] if peak_ready else None
+
+        # fit queue and divide, which a held result stream stops for a while
+        held = HOLD_START <= cycle < HOLD_START + hold
+        start = bool(queue) and cycle >= divide_free and not held
+        finish_next = None
+        if peak_step is not None and peak_step[1] + pipes == POSITIONS:
+            finish_next = peak_step[0].engine
+
+        # sum_ready is high only if every beat held for the engine leaves in this cycle
+        popped = [column_index[e % 2] == e // 2 for e in range(ENGINES)]
+        ready_next = [len(buffers[e]) + (capture[e] is not None) == popped[e] for e in range(ENGINES)]
+
+        # registers
+        if start:
+            estimates[queue.pop(0)].append(cycle)
+            divide_free = cycle + divide_interval
+        if finish_q is not None:
+            queue.append(finish_q)
+        figures["queue"] = max(figures["queue"], len(queue))
+        peak_ready = len(queue) + (finish_next is not None) < FIT_QUEUE
+        finish_q = finish_next
+
+        if advance:
+            position = 2 * step.pair + (half if pipes == 1 else 0) if step is not None else 0
+            pipe = [(step, position) if step is not None else None] + pipe[:-1]
+            if step is not None and pipes == 1:
+                half = 1 - half
+
+        center_chosen = columns[center_index].main if center_index is not None else None
+        center.update(center_index, center_chosen, normalizer_ready)
+        for c in range(2):
+            index = column_index[c]
+            chosen = buffers[c + 2 * index].pop(0) if index is not None else None
+            columns[c].update(index, chosen, center_index == c)
+
+        for e, engine in enumerate(engines):
+            if capture[e] is not None:
+                buffers[e].append(capture[e])
+            figures["buffer"] = max(figures["buffer"], len(buffers[e]))
+            figures["overflow"] += len(buffers[e]) > depth
+            capture[e] = engine.port
+            engine.ready_q = sum_ready[e]
+            sum_ready[e] = ready_next[e]
+
+        for e, engine in enumerate(engines):
+            engine.port = None
+            if sends[e]:
+                engine.port = Beat(e, engine.sent % 6)
+                engine.sent += 1
+                engine.count -= 2
+                engine.reserved -= 2
+            while engine.results and engine.results[0] <= cycle:
+                engine.results.pop(0)
+                engine.count += lanes
+            if cycle >= engine.start and cycle >= engine.next_pass:
+                if engine.reserved + lanes <= engine.entries():
+                    engine.reserved += lanes
+                    engine.results.append(cycle + PASS_CYCLES + RESULT_LATENCY)
+                    engine.next_pass = cycle + PASS_CYCLES
+                else:
+                    engine.stalls += 1
+
+    span = sum(times[-1] - times[0] for times in estimates if len(times) > 1)
+    steps = sum(len(times) - 1 for times in estimates if len(times) > 1)
+    figures["estimate_interval"] = span / steps if steps else float("inf")
+    figures["stalls"] = sum(engine.stalls for engine in engines)
+    # a held result stream only has to lose nothing
+    cadence = figures["estimate_interval"] * lanes <= 192 and figures["stalls"] == 0
+    figures["pass"] = figures["overflow"] == 0 and (cadence or hold > 0)
     return figures
 
 
-def report(queue_depth, divide_interval, whole_kernels=True):
-    figures = simulate(queue_depth, divide_interval, whole_kernels)
+def report(lanes, pipes, divide_interval, depth=4, hold=0):
+    figures = simulate(lanes, pipes, divide_interval, depth, hold)
     verdict = "pass" if figures["pass"] else "FAIL"
-    arbitration = "kernels" if whole_kernels else "beats"
-    print(f"{arbitration}, queue {queue_depth}, divide every {divide_interval}: "
-          f"{figures['rate']:.3f} estimates per {KERNEL_PERIOD} cycles, "
-          f"queue up to {figures['depth']}, lost {figures['lost']}, engine stall cycles {figures['stall']}, "
-          f"latency to divide up to {figures['latency']} cycles, {verdict}")
+    held = f", divide held {hold} cycles" if hold else ""
+    print(f"{lanes} lanes, {pipes} pipe{'s' if pipes > 1 else ''}, divide every {divide_interval}, "
+          f"buffer {depth}{held}: estimate_interval {figures['estimate_interval']:.3f}, "
+          f"x lanes {figures['estimate_interval'] * lanes:.1f}, engine stall cycles {figures['stalls']}, "
+          f"buffer up to {figures['buffer']}, overflows {figures['overflow']}, "
+          f"fit queue up to {figures['queue']}, {verdict}")
     return figures["pass"]
 
 
 def main():
-    print(f"{ENGINES} engines at {KERNEL_PERIOD} cycles a kernel, skew {SKEW}, {BEATS} beats a kernel, "
-          f"{NORMALIZER_STAGES} normalizer stages, {CYCLES} cycles")
-    nominal = report(4, 7)
-    report(1, 7)
-    report(4, 8)
-    slow = report(4, 9)
-    report(1, 9)
-    report(4, 7, whole_kernels=False)
-    report(1, 7, whole_kernels=False)
+    print(f"{ENGINES} engines started within {SKEW} cycles, {KERNELS} kernels each, "
+          f"{NORMALIZER_STAGES} normalizer stages, queue of {FIT_QUEUE} ahead of the divide")
+    nominal = [report(3, 1, 7), report(4, 2, 7), report(6, 2, 7), report(3, 1, 7, hold=500),
+               report(6, 2, 7, hold=500)]
 
-    smallest = next(depth for depth in range(1, 9) if simulate(depth, 7)["pass"])
-    longest = max(interval for interval in range(1, 16) if simulate(4, interval)["pass"])
-    print(f"smallest queue at interval 7: {smallest}, longest interval with a queue of 4: {longest}")
+    # each of these must fail, or the model could not show a fault
+    controls = [report(6, 1, 7), report(6, 2, 9), report(6, 2, 7, depth=3, hold=500)]
 
-    # a model in which a slow divide still passes could not show a fault
-    if not nominal or slow:
+    if not all(nominal) or any(controls):
         print("cadence: FAILED")
         return 1
+    print("cadence: passed")
     return 0
 
 

@@ -1,4 +1,6 @@
-module lombok_ste (
+module lombok_ste
+  import ste_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hclk,
@@ -32,6 +34,10 @@ module lombok_ste (
 );
 
   localparam int STATUS_WIDTH = 32 + 16 + 8 + 1 + 2;
+  localparam int BEAT_WIDTH = 3 + 5 + 8 + 36 + 3 + 2 * 37 + 2 * 36;
+
+  // one lag a cycle per pipe against a need of LANES / 4
+  localparam int PIPES = (LANES == 3) ? 1 : 2;
 
   logic                    core_rst_n;
   logic                    fabric_rst_n;
@@ -88,8 +94,14 @@ module lombok_ste (
   logic                    control_held_start;
   logic [STATUS_WIDTH-1:0] status_fabric;
 
+  logic [1:0]              column_valid;
+  logic [1:0]              column_take;
+  logic [1:0][BEAT_WIDTH:0] column_beat;
+
   logic                    sums_valid;
   logic                    sums_ready;
+  logic                    sums_column;
+  logic                    sums_row;
   logic [1:0]              sums_engine;
   logic [2:0]              sums_line;
   logic [4:0]              sums_kernel;
@@ -106,12 +118,10 @@ module lombok_ste (
   logic [1:0]              rho_engine;
   logic [2:0]              rho_line;
   logic [4:0]              rho_kernel;
-  logic [2:0]              rho_pair;
+  logic [3:0]              rho_position;
   logic signed [7:0]       rho_center;
-  logic signed [17:0]      rho0;
-  logic signed [17:0]      rho1;
-  logic                    energy_zero0;
-  logic                    energy_zero1;
+  logic signed [PIPES-1:0][17:0] rho;
+  logic [PIPES-1:0]        energy_zero;
   logic                    track_zero;
 
   logic                    result_valid;
@@ -392,38 +402,70 @@ module lombok_ste (
   // the top's own chains 16 to 19 are stitched at scan insertion
   assign scan_out = {4'd0, engine_scan_out[3], engine_scan_out[2], engine_scan_out[1], engine_scan_out[0]};
 
-  // lag sums to estimates
-  ste_sum_arbiter u_sum_arbiter (
+  // lag sums to estimates, merged beside each column's pins and again in front of the normalizer
+  ste_column_merge u_column_merge0 (
     .clk,
     .rst_n(core_rst_n),
     .scan_en,
     .clear,
-    .sum_valid,
-    .sum_ready,
-    .sum_line,
-    .sum_kernel,
-    .sum_pair,
-    .sum_center,
-    .sum_cross0,
-    .sum_energy0,
-    .sum_cross1,
-    .sum_energy1,
-    .sum_track_energy,
-    .out_valid(sums_valid),
-    .out_ready(sums_ready),
-    .out_engine(sums_engine),
-    .out_line(sums_line),
-    .out_kernel(sums_kernel),
-    .out_pair(sums_pair),
-    .out_center(sums_center),
-    .out_cross0(sums_cross0),
-    .out_energy0(sums_energy0),
-    .out_cross1(sums_cross1),
-    .out_energy1(sums_energy1),
-    .out_track_energy(sums_track_energy)
+    .sum_valid({sum_valid[2], sum_valid[0]}),
+    .sum_ready({sum_ready[2], sum_ready[0]}),
+    .sum_line({sum_line[2], sum_line[0]}),
+    .sum_kernel({sum_kernel[2], sum_kernel[0]}),
+    .sum_pair({sum_pair[2], sum_pair[0]}),
+    .sum_center({sum_center[2], sum_center[0]}),
+    .sum_cross0({sum_cross0[2], sum_cross0[0]}),
+    .sum_energy0({sum_energy0[2], sum_energy0[0]}),
+    .sum_cross1({sum_cross1[2], sum_cross1[0]}),
+    .sum_energy1({sum_energy1[2], sum_energy1[0]}),
+    .sum_track_energy({sum_track_energy[2], sum_track_energy[0]}),
+    .out_valid(column_valid[0]),
+    .out_ready(column_take[0]),
+    .out_data(column_beat[0])
   );
 
-  ste_normalizer u_normalizer (
+  ste_column_merge u_column_merge1 (
+    .clk,
+    .rst_n(core_rst_n),
+    .scan_en,
+    .clear,
+    .sum_valid({sum_valid[3], sum_valid[1]}),
+    .sum_ready({sum_ready[3], sum_ready[1]}),
+    .sum_line({sum_line[3], sum_line[1]}),
+    .sum_kernel({sum_kernel[3], sum_kernel[1]}),
+    .sum_pair({sum_pair[3], sum_pair[1]}),
+    .sum_center({sum_center[3], sum_center[1]}),
+    .sum_cross0({sum_cross0[3], sum_cross0[1]}),
+    .sum_energy0({sum_energy0[3], sum_energy0[1]}),
+    .sum_cross1({sum_cross1[3], sum_cross1[1]}),
+    .sum_energy1({sum_energy1[3], sum_energy1[1]}),
+    .sum_track_energy({sum_track_energy[3], sum_track_energy[1]}),
+    .out_valid(column_valid[1]),
+    .out_ready(column_take[1]),
+    .out_data(column_beat[1])
+  );
+
+  ste_sum_merge #(
+    .WIDTH(BEAT_WIDTH + 1)
+  ) u_center_merge (
+    .clk,
+    .rst_n(core_rst_n),
+    .scan_en,
+    .clear,
+    .in_valid(column_valid),
+    .in_take(column_take),
+    .in_data(column_beat),
+    .out_valid(sums_valid),
+    .out_ready(sums_ready),
+    .out_data({sums_column, sums_row, sums_line, sums_kernel, sums_center, sums_track_energy, sums_pair,
+               sums_cross0, sums_energy0, sums_cross1, sums_energy1})
+  );
+
+  assign sums_engine = {sums_row, sums_column};
+
+  ste_normalizer #(
+    .PIPES(PIPES)
+  ) u_normalizer (
     .clk,
     .rst_n(core_rst_n),
     .clear,
@@ -445,16 +487,16 @@ module lombok_ste (
     .out_engine(rho_engine),
     .out_line(rho_line),
     .out_kernel(rho_kernel),
-    .out_pair(rho_pair),
+    .out_position(rho_position),
     .out_center(rho_center),
-    .out_rho0(rho0),
-    .out_rho1(rho1),
-    .out_energy_zero0(energy_zero0),
-    .out_energy_zero1(energy_zero1),
+    .out_rho(rho),
+    .out_energy_zero(energy_zero),
     .out_track_zero(track_zero)
   );
 
-  ste_peak_fit u_peak_fit (
+  ste_peak_fit #(
+    .PIPES(PIPES)
+  ) u_peak_fit (
     .clk,
     .rst_n(core_rst_n),
     .clear,
@@ -464,12 +506,10 @@ module lombok_ste (
     .in_engine(rho_engine),
     .in_line(rho_line),
     .in_kernel(rho_kernel),
-    .in_pair(rho_pair),
+    .in_position(rho_position),
     .in_center(rho_center),
-    .in_rho0(rho0),
-    .in_rho1(rho1),
-    .in_energy_zero0(energy_zero0),
-    .in_energy_zero1(energy_zero1),
+    .in_rho(rho),
+    .in_energy_zero(energy_zero),
     .in_track_zero(track_zero),
     .result_valid,
     .result_ready,

@@ -1,56 +1,61 @@
-module ste_normalizer (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               clear,
-  input  logic               scan_en,
-  input  logic               in_valid,
-  output logic               in_ready,
-  input  logic [1:0]         in_engine,
-  input  logic [2:0]         in_line,
-  input  logic [4:0]         in_kernel,
-  input  logic [2:0]         in_pair,
-  input  logic signed [7:0]  in_center,
-  input  logic signed [36:0] in_cross0,
-  input  logic [35:0]        in_energy0,
-  input  logic signed [36:0] in_cross1,
-  input  logic [35:0]        in_energy1,
-  input  logic [35:0]        in_track_energy,
-  output logic               out_valid,
-  input  logic               out_ready,
-  output logic [1:0]         out_engine,
-  output logic [2:0]         out_line,
-  output logic [4:0]         out_kernel,
-  output logic [2:0]         out_pair,
-  output logic signed [7:0]  out_center,
-  output logic signed [17:0] out_rho0,
-  output logic signed [17:0] out_rho1,
-  output logic               out_energy_zero0,
-  output logic               out_energy_zero1,
-  output logic               out_track_zero
+module ste_normalizer #(
+  parameter int PIPES = 1
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         clear,
+  input  logic                         scan_en,
+  input  logic                         in_valid,
+  output logic                         in_ready,
+  input  logic [1:0]                   in_engine,
+  input  logic [2:0]                   in_line,
+  input  logic [4:0]                   in_kernel,
+  input  logic [2:0]                   in_pair,
+  input  logic signed [7:0]            in_center,
+  input  logic signed [36:0]           in_cross0,
+  input  logic [35:0]                  in_energy0,
+  input  logic signed [36:0]           in_cross1,
+  input  logic [35:0]                  in_energy1,
+  input  logic [35:0]                  in_track_energy,
+  output logic                         out_valid,
+  input  logic                         out_ready,
+  output logic [1:0]                   out_engine,
+  output logic [2:0]                   out_line,
+  output logic [4:0]                   out_kernel,
+  output logic [3:0]                   out_position,
+  output logic signed [7:0]            out_center,
+  output logic signed [PIPES-1:0][17:0] out_rho,
+  output logic [PIPES-1:0]             out_energy_zero,
+  output logic                         out_track_zero
 );
 
   localparam int STAGES = 9;
-  localparam int TAG_WIDTH = 24;
+  localparam int TAG_WIDTH = 2 + 3 + 5 + 8 + 1 + PIPES + 4;
 
-  logic [STAGES:1]         valid_q;
-  logic                    advance;
-  logic                    take;
-  logic [STAGES:1]         load;
-  logic [STAGES:1]         stage_clk;
-  logic [5:1]              track_load;
-  logic                    track_second;
+  logic [STAGES:1]                valid_q;
+  logic                           advance;
+  logic                           take;
+  logic [STAGES:1]                load;
+  logic [STAGES:1]                stage_clk;
+  logic [3:0]                     position;
+  logic                           first;
   logic [STAGES:0][TAG_WIDTH-1:0] tag;
-  logic [4:0]              track_shift;
-  logic [16:0]             track_y;
-  logic                    track_zero;
-  logic [1:0]              energy_zero;
-  logic [1:0][36:0]        cross_sum;
-  logic [1:0][35:0]        energy;
-  logic [1:0][17:0]        rho;
+  logic [4:1]                     tag_first;
+  logic [1:0]                     tag_engine;
+  logic [PIPES-1:0][36:0]         cross_sum;
+  logic [PIPES-1:0][35:0]         energy;
+  logic [PIPES-1:0]               energy_zero;
+  logic [4:1]                     track_load;
+  logic [4:0]                     track_shift_new;
+  logic [16:0]                    track_y_new;
+  logic [3:0][4:0]                track_shift_q;
+  logic [3:0][16:0]               track_y_q;
+  logic [4:0]                     track_shift;
+  logic                           track_zero;
+  logic [16:0]                    track_y;
 
   // the whole pipe stalls while its last stage is held
   assign advance = !(valid_q[STAGES] && !out_ready);
-  assign in_ready = advance;
   assign take = in_valid && advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,37 +79,92 @@ module ste_normalizer (
     );
   end
 
-  // Et is the same on every beat of a kernel, so its pipe loads on pair 0 only
-  assign track_load[1] = take && in_pair == 3'd0;
+  // positions of a beat, both at once or one a cycle
+  if (PIPES == 1) begin : g_split
+    logic half_q;
 
-  for (genvar k = 2; k <= 5; k++) begin : g_track_gate
-    assign track_load[k] = load[k] && tag[k-1][2:0] == 3'd0;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half_q <= 1'b0;
+      end else if (clear) begin
+        half_q <= 1'b0;
+      end else if (take) begin
+        half_q <= !half_q;
+      end
+    end
+
+    assign position = {in_pair, half_q};
+    assign in_ready = advance && half_q;
+    assign cross_sum[0] = half_q ? in_cross1 : in_cross0;
+    assign energy[0] = half_q ? in_energy1 : in_energy0;
+  end else begin : g_whole
+    assign position = {in_pair, 1'b0};
+    assign in_ready = advance;
+    assign cross_sum = {in_cross1, in_cross0};
+    assign energy = {in_energy1, in_energy0};
   end
 
-  assign track_second = valid_q[3] && tag[3][2:0] == 3'd0;
+  assign first = position == 4'd0;
 
-  // reciprocal square roots
-  assign cross_sum[0] = in_cross0;
-  assign cross_sum[1] = in_cross1;
-  assign energy[0] = in_energy0;
-  assign energy[1] = in_energy1;
+  // Et is normalized from the kernel's first beat and held for each engine
+  assign track_load[1] = take && first;
 
-  ste_rsqrt #(
-    .SHARED_MULTIPLIER(1'b1)
-  ) u_track_rsqrt (
+  for (genvar k = 2; k <= 4; k++) begin : g_track_gate
+    assign track_load[k] = load[k] && tag_first[k-1];
+  end
+
+  ste_rsqrt u_track_rsqrt (
     .clk,
     .scan_en,
     .load(track_load),
-    .second_pending(track_second),
     .energy(in_track_energy),
-    .shift(track_shift),
-    .y(track_y)
+    .shift(track_shift_new),
+    .y(track_y_new)
   );
 
-  assign track_zero = in_track_energy == '0;
+  for (genvar e = 0; e < 4; e++) begin : g_engine
+    logic        shift_clk;
+    logic        y_clk;
+    logic [4:0]  shift_q;
+    logic [16:0] y_q;
 
-  for (genvar l = 0; l < 2; l++) begin : g_lag
+    ste_clock_gate u_shift_gate (
+      .clk,
+      .enable(take && first && in_engine == 2'(e)),
+      .scan_en,
+      .gated_clk(shift_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+      shift_q <= track_shift_new;
+    end
+
+    ste_clock_gate u_y_gate (
+      .clk,
+      .enable(load[5] && tag_first[4] && tag_engine == 2'(e)),
+      .scan_en,
+      .gated_clk(y_clk)
+    );
+
+    always_ff @(posedge y_clk) begin
+      y_q <= track_y_new;
+    end
+
+    assign track_shift_q[e] = shift_q;
+    assign track_y_q[e] = y_q;
+  end
+
+  // a first beat reads its own result, later beats the copy that it left
+  assign track_shift = first ? track_shift_new : track_shift_q[in_engine];
+  assign track_zero = track_shift == 5'd18;
+
+  always_ff @(posedge stage_clk[5]) begin
+    track_y <= tag_first[4] ? track_y_new : track_y_q[tag_engine];
+  end
+
+  for (genvar l = 0; l < PIPES; l++) begin : g_pipe
     logic [4:0]       shift;
+    logic [16:0]      reference_y_new;
     logic [16:0]      reference_y;
     logic [5:0]       total_shift;
     logic [36:0]      scaled_cross;
@@ -125,12 +185,15 @@ module ste_normalizer (
     ste_rsqrt u_reference_rsqrt (
       .clk,
       .scan_en,
-      .load(load[5:1]),
-      .second_pending(1'b0),
+      .load(load[4:1]),
       .energy(energy[l]),
       .shift,
-      .y(reference_y)
+      .y(reference_y_new)
     );
+
+    always_ff @(posedge stage_clk[5]) begin
+      reference_y <= reference_y_new;
+    end
 
     assign energy_zero[l] = energy[l] == '0;
 
@@ -194,11 +257,11 @@ module ste_normalizer (
       rho_q <= rho_total[35:18];
     end
 
-    assign rho[l] = rho_q;
+    assign out_rho[l] = rho_q;
   end
 
-  // beat tags
-  assign tag[0] = {in_engine, in_line, in_kernel, in_center, track_zero, energy_zero, in_pair};
+  // step tags
+  assign tag[0] = {in_engine, in_line, in_kernel, in_center, track_zero, energy_zero, position};
 
   for (genvar k = 1; k <= STAGES; k++) begin : g_tag
     logic [TAG_WIDTH-1:0] tag_q;
@@ -210,13 +273,13 @@ module ste_normalizer (
     assign tag[k] = tag_q;
   end
 
+  for (genvar k = 1; k <= 4; k++) begin : g_tag_first
+    assign tag_first[k] = tag[k][3:0] == 4'd0;
+  end
+
+  assign tag_engine = tag[4][TAG_WIDTH-1 -: 2];
+
   assign out_valid = valid_q[STAGES];
-  assign {out_engine, out_line, out_kernel, out_center} = tag[STAGES][23:6];
-  assign out_track_zero = tag[STAGES][5];
-  assign out_energy_zero1 = tag[STAGES][4];
-  assign out_energy_zero0 = tag[STAGES][3];
-  assign out_pair = tag[STAGES][2:0];
-  assign out_rho0 = rho[0];
-  assign out_rho1 = rho[1];
+  assign {out_engine, out_line, out_kernel, out_center, out_track_zero, out_energy_zero, out_position} = tag[STAGES];
 
 endmodule

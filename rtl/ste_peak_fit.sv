@@ -1,61 +1,52 @@
-module ste_peak_fit (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               clear,
-  input  logic               scan_en,
-  input  logic               in_valid,
-  output logic               in_ready,
-  input  logic [1:0]         in_engine,
-  input  logic [2:0]         in_line,
-  input  logic [4:0]         in_kernel,
-  input  logic [2:0]         in_pair,
-  input  logic signed [7:0]  in_center,
-  input  logic signed [17:0] in_rho0,
-  input  logic signed [17:0] in_rho1,
-  input  logic               in_energy_zero0,
-  input  logic               in_energy_zero1,
-  input  logic               in_track_zero,
-  output logic               result_valid,
-  input  logic               result_ready,
-  output logic [31:0]        result_data,
-  output logic               write_valid,
-  input  logic               write_ready,
-  output logic [4:0]         write_line,
-  output logic [4:0]         write_kernel,
-  output logic signed [7:0]  write_center
+module ste_peak_fit #(
+  parameter int PIPES = 1
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         clear,
+  input  logic                         scan_en,
+  input  logic                         in_valid,
+  output logic                         in_ready,
+  input  logic [1:0]                   in_engine,
+  input  logic [2:0]                   in_line,
+  input  logic [4:0]                   in_kernel,
+  input  logic [3:0]                   in_position,
+  input  logic signed [7:0]            in_center,
+  input  logic signed [PIPES-1:0][17:0] in_rho,
+  input  logic [PIPES-1:0]             in_energy_zero,
+  input  logic                         in_track_zero,
+  output logic                         result_valid,
+  input  logic                         result_ready,
+  output logic [31:0]                  result_data,
+  output logic                         write_valid,
+  input  logic                         write_ready,
+  output logic [4:0]                   write_line,
+  output logic [4:0]                   write_kernel,
+  output logic signed [7:0]            write_center
 );
 
   localparam int ENTRY_WIDTH = 77;
 
+  typedef struct packed {
+    logic signed [17:0] best;
+    logic [3:0]         best_index;
+    logic signed [17:0] left;
+    logic signed [17:0] right;
+    logic               right_pending;
+    logic signed [17:0] last;
+    logic               all_energy_zero;
+    logic               track_zero;
+    logic [2:0]         line;
+    logic [4:0]         kernel;
+    logic signed [7:0]  center;
+  } partial_t;
+
   logic                      take;
-  logic                      first;
-  logic [3:0]                even_index;
-  logic [3:0]                odd_index;
-  logic [2:0]                even_distance;
-  logic [2:0]                odd_distance;
-  logic [2:0]                best_distance;
-  logic                      even_wins;
-  logic                      odd_beats_even;
-  logic                      odd_beats_best;
-  logic signed [17:0]        best;
-  logic [3:0]                best_index;
-  logic signed [17:0]        left;
-  logic signed [17:0]        right;
-  logic                      right_pending;
-  logic                      all_energy_zero;
-  logic                      collect_clk;
-  logic signed [17:0]        best_q;
-  logic [3:0]                best_index_q;
-  logic signed [17:0]        left_q;
-  logic signed [17:0]        right_q;
-  logic                      right_pending_q;
-  logic signed [17:0]        last_q;
-  logic                      all_energy_zero_q;
-  logic                      track_zero_q;
-  logic [1:0]                engine_q;
-  logic [2:0]                line_q;
-  logic [4:0]                kernel_q;
-  logic signed [7:0]         center_q;
+  partial_t [3:0]            partial_q;
+  partial_t                  partial;
+  partial_t                  finished_q;
+  logic [1:0]                finished_engine_q;
+  logic                      finished_clk;
   logic                      finish_q;
   logic                      edge_peak;
   logic                      invalid;
@@ -125,7 +116,7 @@ module ste_peak_fit (
 
   // a kernel may only finish while the queue has room for it
   assign count_next = count + 3'(finish_q) - 3'(start);
-  assign finish_next = take && in_pair == 3'd5;
+  assign finish_next = take && in_position == 4'(12 - PIPES);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,62 +130,75 @@ module ste_peak_fit (
 
   assign take = in_valid && in_ready;
 
-  // running peak, ties to the position nearest the center, then the lower one
-  assign first = in_pair == 3'd0;
-  assign even_index = {in_pair, 1'b0};
-  assign odd_index = {in_pair, 1'b1};
-  assign even_distance = distance(even_index);
-  assign odd_distance = distance(odd_index);
-  assign best_distance = distance(best_index_q);
-
-  assign even_wins = first || in_rho0 > best_q || (in_rho0 == best_q && even_distance < best_distance);
-  assign odd_beats_even = in_rho1 > in_rho0 || (in_rho1 == in_rho0 && odd_distance < even_distance);
-  assign odd_beats_best = in_rho1 > best_q || (in_rho1 == best_q && odd_distance < best_distance);
-
+  // running peak of the step's engine, ties to the position nearest the center, then the lower one
   always_comb begin
-    best = best_q;
-    best_index = best_index_q;
-    left = left_q;
-    right = right_q;
-    right_pending = 1'b0;
+    logic [3:0]         position;
+    logic signed [17:0] rho;
 
-    if (even_wins ? odd_beats_even : odd_beats_best) begin
-      best = in_rho1;
-      best_index = odd_index;
-      left = in_rho0;
-      right_pending = 1'b1;
-    end else if (even_wins) begin
-      best = in_rho0;
-      best_index = even_index;
-      left = first ? '0 : last_q;
-      right = in_rho1;
-    end else if (right_pending_q) begin
-      right = in_rho0;
+    partial = partial_q[in_engine];
+
+    for (int l = 0; l < PIPES; l++) begin
+      position = in_position + 4'(l);
+      rho = in_rho[l];
+
+      if (position == 4'd0) begin
+        partial.best = rho;
+        partial.best_index = position;
+        partial.left = '0;
+        partial.right_pending = 1'b1;
+        partial.all_energy_zero = in_energy_zero[l];
+        partial.track_zero = in_track_zero;
+        partial.line = in_line;
+        partial.kernel = in_kernel;
+        partial.center = in_center;
+      end else begin
+        if (rho > partial.best || (rho == partial.best && distance(position) < distance(partial.best_index))) begin
+          partial.best = rho;
+          partial.best_index = position;
+          partial.left = partial.last;
+          partial.right_pending = 1'b1;
+        end else if (partial.right_pending) begin
+          partial.right = rho;
+          partial.right_pending = 1'b0;
+        end
+
+        partial.all_energy_zero = partial.all_energy_zero && in_energy_zero[l];
+      end
+
+      partial.last = rho;
     end
   end
 
-  assign all_energy_zero = (first || all_energy_zero_q) && in_energy_zero0 && in_energy_zero1;
+  // each engine's partial kernel
+  for (genvar e = 0; e < 4; e++) begin : g_engine
+    logic     partial_clk;
+    partial_t stored;
 
-  ste_clock_gate u_collect_gate (
+    ste_clock_gate u_partial_gate (
+      .clk,
+      .enable(take && in_engine == 2'(e)),
+      .scan_en,
+      .gated_clk(partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+      stored <= partial;
+    end
+
+    assign partial_q[e] = stored;
+  end
+
+  // the kernel whose twelfth position has been normalized
+  ste_clock_gate u_finished_gate (
     .clk,
-    .enable(take),
+    .enable(finish_next),
     .scan_en,
-    .gated_clk(collect_clk)
+    .gated_clk(finished_clk)
   );
 
-  always_ff @(posedge collect_clk) begin
-    best_q <= best;
-    best_index_q <= best_index;
-    left_q <= left;
-    right_q <= right;
-    right_pending_q <= right_pending;
-    last_q <= in_rho1;
-    all_energy_zero_q <= all_energy_zero;
-    track_zero_q <= in_track_zero;
-    engine_q <= in_engine;
-    line_q <= in_line;
-    kernel_q <= in_kernel;
-    center_q <= in_center;
+  always_ff @(posedge finished_clk) begin
+    finished_q <= partial;
+    finished_engine_q <= in_engine;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,11 +212,11 @@ module ste_peak_fit (
   end
 
   // validity, fit terms and correlation of the finished kernel
-  assign edge_peak = best_index_q == 4'd0 || best_index_q == 4'd11;
-  assign invalid = track_zero_q || all_energy_zero_q || best_q <= 18'sd0;
-  assign curvature = 21'(best_q) + 21'(best_q) - 21'(left_q) - 21'(right_q);
+  assign edge_peak = finished_q.best_index == 4'd0 || finished_q.best_index == 4'd11;
+  assign invalid = finished_q.track_zero || finished_q.all_energy_zero || finished_q.best <= 18'sd0;
+  assign curvature = 21'(finished_q.best) + 21'(finished_q.best) - 21'(finished_q.left) - 21'(finished_q.right);
   assign denominator = {curvature[19:0], 1'b0};
-  assign negated_numerator = 19'(right_q) - 19'(left_q);
+  assign negated_numerator = 19'(finished_q.right) - 19'(finished_q.left);
 
   // normalizing shift of D, 20 - msb(D)
   always_comb begin
@@ -225,13 +229,13 @@ module ste_peak_fit (
   end
 
   // correlation byte, min(255, (255 b + 2^13) >> 14)
-  assign weighted = {best_q[17:0], 8'd0} - 26'(best_q) + 26'd8192;
+  assign weighted = {finished_q.best[17:0], 8'd0} - 26'(finished_q.best) + 26'd8192;
   assign correlation = (weighted[25:14] > 12'd255) ? 8'd255 : weighted[21:14];
 
   assign skip = invalid || edge_peak || curvature == '0;
 
-  assign push_entry = {engine_q, line_q, kernel_q, center_q, best_index_q, invalid ? 8'd0 : correlation,
-                       invalid, skip, denominator, shift, negated_numerator};
+  assign push_entry = {finished_engine_q, finished_q.line, finished_q.kernel, finished_q.center, finished_q.best_index,
+                       invalid ? 8'd0 : correlation, invalid, skip, denominator, shift, negated_numerator};
 
   // queue of four estimates ahead of the divide
   ste_fifo #(

@@ -1,16 +1,13 @@
-module ste_rsqrt #(
-  parameter bit SHARED_MULTIPLIER = 1'b0
-) (
+module ste_rsqrt (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic [4:0]  load,
-  input  logic        second_pending,
+  input  logic [3:0]  load,
   input  logic [35:0] energy,
   output logic [4:0]  shift,
   output logic [16:0] y
 );
 
-  logic [4:0]  stage_clk;
+  logic [3:0]  stage_clk;
   logic [35:0] normalized;
   logic [15:0] mantissa_q;
   logic [5:0]  index;
@@ -18,6 +15,8 @@ module ste_rsqrt #(
   logic [16:0] seed;
   logic [17:0] square;
   logic [8:0]  offset;
+  logic [28:0] first_sum;
+  logic [28:0] first_carry;
   logic [28:0] first_sum_q;
   logic [28:0] first_carry_q;
   logic [8:0]  offset_q;
@@ -25,24 +24,17 @@ module ste_rsqrt #(
   logic [28:0] residual;
   logic [11:0] error_q;
   logic [16:0] seed_3_q;
+  logic [29:0] second_sum;
+  logic [29:0] second_carry;
   logic [29:0] second_sum_q;
   logic [29:0] second_carry_q;
   logic [16:0] seed_4_q;
   logic [29:0] negated;
 
-  for (genvar k = 0; k < 5; k++) begin : g_gate
-    logic enable;
-
-    // a shared multiplier writes one product register from stages 2 and 4
-    if (SHARED_MULTIPLIER && k == 1) begin : g_shared
-      assign enable = load[1] || load[3];
-    end else begin : g_own
-      assign enable = load[k];
-    end
-
+  for (genvar k = 0; k < 4; k++) begin : g_gate
     ste_clock_gate u_gate (
       .clk,
-      .enable,
+      .enable(load[k]),
       .scan_en,
       .gated_clk(stage_clk[k])
     );
@@ -238,68 +230,20 @@ module ste_rsqrt #(
   // m * q as (r - 512) * q, the rest of it is in the offset
   assign remainder = {~mantissa_q[9], mantissa_q[8:0]};
 
-  if (SHARED_MULTIPLIER) begin : g_shared_mult
-    logic [30:0] sum;
-    logic [30:0] carry;
-
-    // the stage-4 beat takes the multiplier, as no two kernel starts are that close
-    // second_pending is registered and equals load[3] whenever the product register loads,
-    // so the operand select does not wait on the downstream ready as load[3] does
-    ste_booth_mult #(
-      .A_WIDTH(19),
-      .B_WIDTH(12)
-    ) u_mult (
-      .a(second_pending ? {2'b00, seed_3_q} : {1'b0, square}),
-      .b(second_pending ? error_q : {{2{remainder[9]}}, remainder}),
-      .sum,
-      .carry
-    );
-
-    always_ff @(posedge stage_clk[1]) begin
-      second_sum_q <= sum[29:0];
-      second_carry_q <= carry[29:0];
-    end
-
-    assign first_sum_q = second_sum_q[28:0];
-    assign first_carry_q = second_carry_q[28:0];
-  end else begin : g_own_mult
-    logic [28:0] first_sum;
-    logic [28:0] first_carry;
-    logic [29:0] second_sum;
-    logic [29:0] second_carry;
-
-    ste_booth_mult #(
-      .A_WIDTH(19),
-      .B_WIDTH(10)
-    ) u_first_mult (
-      .a({1'b0, square}),
-      .b(remainder),
-      .sum(first_sum),
-      .carry(first_carry)
-    );
-
-    ste_booth_mult #(
-      .A_WIDTH(18),
-      .B_WIDTH(12)
-    ) u_second_mult (
-      .a({1'b0, seed_3_q}),
-      .b(error_q),
-      .sum(second_sum),
-      .carry(second_carry)
-    );
-
-    always_ff @(posedge stage_clk[1]) begin
-      first_sum_q <= first_sum;
-      first_carry_q <= first_carry;
-    end
-
-    always_ff @(posedge stage_clk[3]) begin
-      second_sum_q <= second_sum;
-      second_carry_q <= second_carry;
-    end
-  end
+  // each step has its own multiplier, so a new energy can enter every cycle
+  ste_booth_mult #(
+    .A_WIDTH(19),
+    .B_WIDTH(10)
+  ) u_first_mult (
+    .a({1'b0, square}),
+    .b(remainder),
+    .sum(first_sum),
+    .carry(first_carry)
+  );
 
   always_ff @(posedge stage_clk[1]) begin
+    first_sum_q <= first_sum;
+    first_carry_q <= first_carry;
     offset_q <= offset;
     seed_2_q <= seed;
   end
@@ -312,15 +256,24 @@ module ste_rsqrt #(
     seed_3_q <= seed_2_q;
   end
 
-  // newton step as T - ceil(T * e / 2^17)
+  // newton step as T - ceil(T * e / 2^17), registered by the user
+  ste_booth_mult #(
+    .A_WIDTH(18),
+    .B_WIDTH(12)
+  ) u_second_mult (
+    .a({1'b0, seed_3_q}),
+    .b(error_q),
+    .sum(second_sum),
+    .carry(second_carry)
+  );
+
   always_ff @(posedge stage_clk[3]) begin
+    second_sum_q <= second_sum;
+    second_carry_q <= second_carry;
     seed_4_q <= seed_3_q;
   end
 
   assign negated = ~second_sum_q + ~second_carry_q + 30'd2;
-
-  always_ff @(posedge stage_clk[4]) begin
-    y <= seed_4_q + {{4{negated[29]}}, negated[29:17]};
-  end
+  assign y = seed_4_q + {{4{negated[29]}}, negated[29:17]};
 
 endmodule

@@ -20,12 +20,19 @@ help:
 	@echo "engine-floorplan          ste_engine: floorplan, macros, pins, grid, scan flops"
 	@echo "engine-place-global       ste_engine: global placement"
 	@echo "engine-place-detail       ste_engine: resizing and detailed placement"
-	@echo "engine-abstract           ste_engine: early abstract (LEF, Liberty per corner) from its placement"
+	@echo "engine-abstract           ste_engine: abstract LEF and Liberty per corner from the routed database"
 	@echo "engine-clock-tree         ste_engine: clock tree and post-tree repair"
+	@echo "engine-route-global       ste_engine: global route, repair and antennas"
+	@echo "engine-route-detail       ste_engine: detailed route and filler"
+	@echo "engine-final              ste_engine: metal fill, extraction and GDS"
 	@echo "top-synthesis             lombok_ste: synthesis, engines as black boxes"
 	@echo "top-floorplan             lombok_ste: floorplan on the engine's abstract"
 	@echo "top-place-global          lombok_ste: global placement"
 	@echo "top-place-detail          lombok_ste: resizing and detailed placement"
+	@echo "top-clock-tree            lombok_ste: clock trees, the link's early branch, post-tree repair"
+	@echo "top-route-global          lombok_ste: engine pin diodes, global route, repair and antennas"
+	@echo "top-route-detail          lombok_ste: detailed route and filler"
+	@echo "top-final                 lombok_ste: metal fill, extraction and GDS"
 	@echo "early                     signoff --early on both levels' placed databases"
 	@echo "early-top-synthesis       signoff --early on the top's synthesized netlist"
 	@echo "ci-flow                   engine through global placement, failing on flow errors"
@@ -45,6 +52,7 @@ $(PLATFORM_COPY).done: scripts/make_platform.py
 
 # engine
 .PHONY: engine-synthesis engine-floorplan engine-place-global engine-place-detail engine-abstract engine-clock-tree
+.PHONY: engine-route-global engine-route-detail engine-final
 engine-synthesis: platform
 	$(STAGE) ste_engine synthesis
 
@@ -63,8 +71,17 @@ engine-abstract: platform
 engine-clock-tree: platform
 	$(STAGE) ste_engine clock_tree
 
+engine-route-global: platform
+	$(STAGE) ste_engine global_route
+
+engine-route-detail: platform
+	$(STAGE) ste_engine detail_route
+
+engine-final: platform
+	$(STAGE) ste_engine final
+
 # top
-.PHONY: top-synthesis top-floorplan top-place-global top-place-detail
+.PHONY: top-synthesis top-floorplan top-place-global top-place-detail top-clock-tree top-route-global top-route-detail top-final
 top-synthesis: platform
 	$(STAGE) lombok_ste synthesis
 
@@ -76,6 +93,18 @@ top-place-global: platform engine-abstract
 
 top-place-detail: platform engine-abstract
 	$(STAGE) lombok_ste place_detail
+
+top-clock-tree: platform engine-abstract
+	$(STAGE) lombok_ste clock_tree
+
+top-route-global: platform engine-abstract
+	$(STAGE) lombok_ste global_route
+
+top-route-detail: platform engine-abstract
+	$(STAGE) lombok_ste detail_route
+
+top-final: platform engine-abstract
+	$(STAGE) lombok_ste final
 
 # checks
 .PHONY: early early-engine early-top early-top-synthesis
@@ -154,3 +183,192 @@ fourstate-failure:
 	@echo "the four-state check fails without a reset, as it must"
 
 ci: test fourstate fourstate-failure
+
+# layout pictures from each level's latest database
+PICTURE_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp
+
+.PHONY: pictures pictures-engine pictures-top
+pictures: pictures-engine pictures-top
+
+pictures-engine:
+	$(call draw-level,ste_engine)
+
+pictures-top:
+	$(call draw-level,lombok_ste)
+
+define draw-level
+	database=""; \
+	for stage in $(PICTURE_STAGES); do \
+	  if [ -f $(RESULTS)/$1/base/$$stage.odb ]; then database=$(RESULTS)/$1/base/$$stage.odb; break; fi; \
+	done; \
+	if [ -z "$$database" ]; then echo "error: $1 has no placed database in $(RESULTS)/$1/base"; exit 1; fi; \
+	openroad -python -no_init -exit scripts/layout_picture.py $$database build/pictures/$1.png
+endef
+
+# hand-off views from the routed databases
+VIEWS := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CELL_LIB_slow := $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ := $(PLATFORM_COPY)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast := $(PLATFORM_COPY)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_CORNER_slow := slow_1p08V_125C
+MACRO_CORNER_typ := typ_1p20V_25C
+MACRO_CORNER_fast := fast_1p32V_m55C
+view-libs-ste_engine = $(CELL_LIB_$1) $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_$(MACRO_CORNER_$1).lib
+view-libs-lombok_ste = $(CELL_LIB_$1) $(SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_$(MACRO_CORNER_$1).lib \
+  $(VIEWS)/ste_engine/ste_engine_$1.lib
+
+.PHONY: views views-engine views-top
+views: views-engine views-top
+
+views-engine: platform
+	$(call write-views,ste_engine)
+
+views-top: platform views-engine
+	$(call write-views,lombok_ste)
+
+# scan_en is left free, as in the flow, so that the timing models keep the scan ports' arcs
+define write-views
+	for file in 6_final.odb 6_final.gds 6_final.v; do \
+	  test -f $(RESULTS)/$1/base/$$file || { echo "error: $1 has no $(RESULTS)/$1/base/$$file"; exit 1; }; \
+	done
+	rm -rf $(VIEWS)/$1
+	mkdir -p $(VIEWS)/$1/constraints $(VIEWS)/$1/logs
+	cp $(RESULTS)/$1/base/6_final.gds $(VIEWS)/$1/$1.gds
+	cp $(RESULTS)/$1/base/6_final.v $(VIEWS)/$1/$1.v
+	cp constraints/$1.sdc constraints/$1_func.sdc constraints/$1_shift.sdc $(VIEWS)/$1/constraints/
+	$(foreach corner,$(VIEW_CORNERS),\
+	  VIEW_LEVEL=$1 VIEW_CORNER=$(corner) VIEW_DB=$(RESULTS)/$1/base/6_final.odb VIEW_OUT=$(VIEWS)/$1 \
+	  VIEW_LIBS="$(call view-libs-$1,$(corner))" VIEW_SDC=constraints/$1_func.sdc VIEW_RULES=$(VIEW_RULES) \
+	  VIEW_TECH_LEF=$(PLATFORM_COPY)/lef/sg13g2_tech.lef STE_SCAN_EN_FREE=1 \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/write_views.tcl > $(VIEWS)/$1/logs/$(corner).log 2>&1 \
+	  || { tail -20 $(VIEWS)/$1/logs/$(corner).log; echo "error: $1 $(corner) views failed"; exit 1; };)
+	@echo "$1 views in $(VIEWS)/$1"
+endef
+
+.PHONY: check-views check-views-engine check-views-top check-views-failure
+check-views: check-views-engine check-views-top
+
+check-views-engine:
+	$(PYTHON_EXE) scripts/check_views.py ste_engine $(VIEWS)/ste_engine
+
+check-views-top:
+	$(PYTHON_EXE) scripts/check_views.py lombok_ste $(VIEWS)/lombok_ste
+
+# each damaged copy must be rejected with its own complaint
+DAMAGE_LEVEL ?= ste_engine
+check-views-failure:
+	test -d $(VIEWS)/$(DAMAGE_LEVEL) || { echo "error: no views of $(DAMAGE_LEVEL) in $(VIEWS); run make views first"; exit 1; }
+	while read -r kind expected; do \
+	  copy=build/h5/views_damaged/$$kind; \
+	  $(PYTHON) tests/cases/views_bad/damage.py $(VIEWS)/$(DAMAGE_LEVEL) $$copy $(DAMAGE_LEVEL) $$kind; \
+	  if $(PYTHON_EXE) scripts/check_views.py $(DAMAGE_LEVEL) $$copy > $$copy.log 2>&1; then \
+	    echo "FAIL: check_views.py accepted views with a damaged $$kind"; exit 1; fi; \
+	  grep -qF "FAIL $(DAMAGE_LEVEL)$$expected" $$copy.log || \
+	    { echo "FAIL: check_views.py rejected the damaged $$kind without '$(DAMAGE_LEVEL)$$expected'"; cat $$copy.log; exit 1; }; \
+	  echo "check_views.py rejects a damaged $$kind: $$(grep -m1 '^FAIL' $$copy.log)"; \
+	done < tests/cases/views_bad/expected.txt
+
+# flat timing across the hierarchy, one session for each mode and corner
+FLAT_TIMING_OUT ?= build/flat_timing
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_TIMING := sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-failure
+flat-timing:
+	mkdir -p $(FLAT_TIMING_OUT)
+	status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  STE_FLAT_MODE=$${session%_*} STE_FLAT_CORNER=$${session#*_} STE_FLAT_REPORTS=$(FLAT_TIMING_OUT) \
+	    $(FLAT_TIMING) > $(FLAT_TIMING_OUT)/$$session.log 2>&1 || status=1; \
+	  grep "^FLAT TIMING" $(FLAT_TIMING_OUT)/$$session.log || { echo "FLAT TIMING FAIL $$session: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+# a setup uncertainty of half the period must fail at the slow corner
+flat-timing-failure:
+	mkdir -p $(FLAT_TIMING_OUT)/failure
+	if STE_FLAT_SDC=tests/cases/flat_timing_bad/lombok_ste_func.sdc STE_FLAT_REPORTS=$(FLAT_TIMING_OUT)/failure \
+	    $(FLAT_TIMING) > $(FLAT_TIMING_OUT)/failure/func_slow.log 2>&1; then \
+	  echo "FAIL: flat_timing.tcl accepted tests/cases/flat_timing_bad"; exit 1; fi
+	grep -q "^FLAT TIMING FAIL func slow: setup -" $(FLAT_TIMING_OUT)/failure/func_slow.log || \
+	  { echo "FAIL: flat_timing.tcl did not report the setup miss"; cat $(FLAT_TIMING_OUT)/failure/func_slow.log; exit 1; }
+	@echo "flat_timing.tcl rejects tests/cases/flat_timing_bad: $$(grep '^FLAT TIMING' $(FLAT_TIMING_OUT)/failure/func_slow.log)"
+
+# targets that the sign-off command does not measure, on both levels' routed databases
+CHECK_TARGETS_OUT ?= build/check_targets
+TARGETS_STAGE ?= 6_final
+CHECK_TARGETS := openroad -python -no_init -no_splash -exit scripts/check_targets.py --stage $(TARGETS_STAGE)
+
+.PHONY: check-targets check-targets-failure check-targets-failure-engine check-targets-failure-top
+check-targets:
+	$(CHECK_TARGETS) --out $(CHECK_TARGETS_OUT)
+
+check-targets-failure: check-targets-failure-engine check-targets-failure-top
+
+# a widened engine outline and a tighter share of the drop
+check-targets-failure-engine:
+	mkdir -p $(CHECK_TARGETS_OUT)/failure
+	TARGETS_IN=$(ENGINE_RESULTS)/2_floorplan.odb TARGETS_OUT=$(CHECK_TARGETS_OUT)/failure/2_floorplan.odb \
+	  openroad -no_init -no_splash -exit tests/cases/targets_bad/outline.tcl > $(CHECK_TARGETS_OUT)/failure/outline.log 2>&1
+	if $(CHECK_TARGETS) --only utilization,ir --engine-floorplan $(CHECK_TARGETS_OUT)/failure/2_floorplan.odb \
+	    --engine-limits tests/cases/targets_bad/ste_engine.limits.toml --out $(CHECK_TARGETS_OUT)/failure \
+	    > $(CHECK_TARGETS_OUT)/failure/engine.log 2>&1; then \
+	  echo "FAIL: check_targets.py accepted tests/cases/targets_bad"; exit 1; fi
+	$(call expect-targets,expected_engine.txt,engine.log)
+
+# eastern engines moved apart and a link budget that leaves 0.695 ns inside
+check-targets-failure-top:
+	mkdir -p $(CHECK_TARGETS_OUT)/failure/top
+	TARGETS_IN=$(TOP_RESULTS)/$(TARGETS_STAGE).odb TARGETS_OUT=$(CHECK_TARGETS_OUT)/failure/top/$(TARGETS_STAGE).odb \
+	  openroad -no_init -no_splash -exit tests/cases/targets_bad/channels.tcl > $(CHECK_TARGETS_OUT)/failure/channels.log 2>&1
+	if $(CHECK_TARGETS) --only channels --top $(CHECK_TARGETS_OUT)/failure/top --out $(CHECK_TARGETS_OUT)/failure \
+	    > $(CHECK_TARGETS_OUT)/failure/top.log 2>&1; then \
+	  echo "FAIL: check_targets.py accepted the moved engines"; exit 1; fi
+	if $(CHECK_TARGETS) --only link --top-limits tests/cases/targets_bad/lombok_ste.limits.toml \
+	    --out $(CHECK_TARGETS_OUT)/failure >> $(CHECK_TARGETS_OUT)/failure/top.log 2>&1; then \
+	  echo "FAIL: check_targets.py accepted the tighter link budget"; exit 1; fi
+	$(call expect-targets,expected_top.txt,top.log)
+
+define expect-targets
+	while read -r expected; do \
+	  grep -q "^TARGET $$expected" $(CHECK_TARGETS_OUT)/failure/$2 || \
+	    { echo "FAIL: check_targets.py missed '$$expected'"; cat $(CHECK_TARGETS_OUT)/failure/$2; exit 1; }; \
+	done < tests/cases/targets_bad/$1
+	@echo "check_targets.py rejects tests/cases/targets_bad:"
+	@grep "^TARGET FAIL" $(CHECK_TARGETS_OUT)/failure/$2
+endef
+
+# scan shift through every chain of each level's final netlist, the engine's netlist inside the top
+SCAN_SHIFT_OUT ?= build/scan_shift
+ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+
+.PHONY: scan-shift-engine scan-shift-top scan-shift-failure
+scan-shift-engine:
+	$(PYTHON) scripts/scan_shift.py ste_engine $(ENGINE_NETLIST) --out $(SCAN_SHIFT_OUT)/ste_engine
+
+scan-shift-top:
+	$(PYTHON) scripts/scan_shift.py lombok_ste $(TOP_NETLIST) $(ENGINE_NETLIST) --out $(SCAN_SHIFT_OUT)/lombok_ste
+
+# one broken link, one cell out of scan mode, one foreign clock and two crossed outputs
+scan-shift-failure:
+	mkdir -p $(SCAN_SHIFT_OUT)/scan_bad
+	$(PYTHON) tests/cases/scan_bad/edit.py $(ENGINE_NETLIST) $(SCAN_SHIFT_OUT)/scan_bad/ste_engine.v \
+	  > $(SCAN_SHIFT_OUT)/scan_bad/edit.log 2>&1 || { cat $(SCAN_SHIFT_OUT)/scan_bad/edit.log; exit 1; }
+	if $(PYTHON) scripts/scan_shift.py ste_engine $(SCAN_SHIFT_OUT)/scan_bad/ste_engine.v \
+	    --out $(SCAN_SHIFT_OUT)/scan_bad > $(SCAN_SHIFT_OUT)/scan_bad/check.log 2>&1; then \
+	  echo "FAIL: scan_shift.py accepted tests/cases/scan_bad"; exit 1; fi
+	while read -r expected; do \
+	  grep -qE "$$expected" $(SCAN_SHIFT_OUT)/scan_bad/check.log || \
+	    { echo "FAIL: scan_shift.py missed '$$expected'"; cat $(SCAN_SHIFT_OUT)/scan_bad/check.log; exit 1; }; \
+	done < tests/cases/scan_bad/expected.txt
+	@echo "scan_shift.py rejects tests/cases/scan_bad:"
+	@grep "^FAIL" $(SCAN_SHIFT_OUT)/scan_bad/check.log
+
+# every level from a clean checkout to GDS, the sign-off command at each level and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh

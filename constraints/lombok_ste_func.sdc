@@ -7,6 +7,9 @@ set_case_analysis 0 [get_ports test_mode]
 # the flow leaves scan_en free so that shift paths get hold repair as well
 if {![info exists ::env(STE_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # in the flow only: sign-off holds scan_en at 0 in this mode and at 1 in shift, so no setup path starts there
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 set sdc_mode func

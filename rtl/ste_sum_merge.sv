@@ -95,8 +95,9 @@ module ste_sum_merge #(
     end
 
     // no engine with a beat waiting is passed over more than three times
+    // judged only out of reset, since a netlist simulation starts from random flops
     always @(posedge clk) begin
-      if (!clear && in_valid[i] && in_take[1 - i]) begin
+      if (rst_n && !clear && in_valid[i] && in_take[1 - i]) begin
         assert (passed != 2'd3);
       end
     end

@@ -14,6 +14,9 @@ SITE_X = 0.48
 ROW_Y = 3.78
 MARGIN_X = 21 * SITE_X
 MARGIN_Y = 3 * ROW_Y
+# the engine's die is held to the outline goal, so its core keeps only a narrow ring for the pins and rails
+ENGINE_MARGIN_X = 10 * SITE_X
+ENGINE_MARGIN_Y = ROW_Y
 
 # engine
 ENGINE_UTILIZATION = 0.52
@@ -121,10 +124,10 @@ def pin_lines(names, edge, start, end, layers, fixed):
     return lines
 
 
-def outline_lines(die_width, die_height):
+def outline_lines(die_width, die_height, margin_x=MARGIN_X, margin_y=MARGIN_Y):
     return [
         f"export DIE_AREA = 0 0 {um(die_width)} {um(die_height)}",
-        f"export CORE_AREA = {um(MARGIN_X)} {um(MARGIN_Y)} {um(die_width - MARGIN_X)} {um(die_height - MARGIN_Y)}",
+        f"export CORE_AREA = {um(margin_x)} {um(margin_y)} {um(die_width - margin_x)} {um(die_height - margin_y)}",
     ]
 
 
@@ -137,16 +140,16 @@ def engine(level):
 
     # die of 1.4 to 1 around the core at the margins
     a = ENGINE_ASPECT
-    b = -(2 * MARGIN_X + 2 * a * MARGIN_Y)
-    c = 4 * MARGIN_X * MARGIN_Y - core_area
+    b = -(2 * ENGINE_MARGIN_X + 2 * a * ENGINE_MARGIN_Y)
+    c = 4 * ENGINE_MARGIN_X * ENGINE_MARGIN_Y - core_area
     die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_height = snap_up(die_height - 2 * MARGIN_Y, ROW_Y)
-    core_width = snap_up(ENGINE_ASPECT * (core_height + 2 * MARGIN_Y) - 2 * MARGIN_X, SITE_X)
+    core_height = snap_up(die_height - 2 * ENGINE_MARGIN_Y, ROW_Y)
+    core_width = snap_up(ENGINE_ASPECT * (core_height + 2 * ENGINE_MARGIN_Y) - 2 * ENGINE_MARGIN_X, SITE_X)
     core_width = max(core_width, snap_up(2 * bank_width + 2 * BANK_HALO_X + 100.0, SITE_X))
     core_height = max(core_height, snap_up(2 * bank_height + 2 * BANK_HALO_Y + 100.0, ROW_Y))
-    die_width = core_width + 2 * MARGIN_X
-    die_height = core_height + 2 * MARGIN_Y
-    core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)
+    die_width = core_width + 2 * ENGINE_MARGIN_X
+    die_height = core_height + 2 * ENGINE_MARGIN_Y
+    core = (ENGINE_MARGIN_X, ENGINE_MARGIN_Y, ENGINE_MARGIN_X + core_width, ENGINE_MARGIN_Y + core_height)
 
     north_y = core[1] + snap_down(core_height - bank_height, ROW_Y)
     places = {
@@ -172,7 +175,7 @@ def engine(level):
     if missing:
         sys.exit(f"error: ports in no pin group: {' '.join(missing)}")
     tcl += pin_lines(names, "south", start, end, ["Metal2", "Metal4"], 0.0)
-    return outline_lines(die_width, die_height), tcl
+    return outline_lines(die_width, die_height, ENGINE_MARGIN_X, ENGINE_MARGIN_Y), tcl
 
 
 def top(level):

@@ -59,3 +59,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flip-flops and are stitched into the declared chains after synthesis"
+
+# at 3 lanes a kernel's window spans five or six words, so bit 2 of the word count is always 1
+[[retimed]]
+registers = ["u_sequencer.prepared_words*"]
+reason = "synthesis removes bit 2 of the prepared word count, a constant 1 at 3 lanes"

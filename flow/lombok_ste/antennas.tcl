@@ -1,5 +1,7 @@
 # the engines' abstracts carry no antenna areas, so the router cannot see the gates and drivers behind their pins;
 # a diode goes beside each engine input pin and beside each gate that an engine output drives
+source [file join [file dirname [info script]] legalize.tcl]
+
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0

@@ -8,7 +8,7 @@ LEVEL_BUILD = $(WORK_HOME)/lombok_ste
 TABLE_MACRO = RM_IHPSG13_1P_256x32_c2_bm_bist
 ENGINE_VIEWS = $(WORK_HOME)/results/ihp-sg13g2/ste_engine/base
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TABLE_MACRO).lef $(ENGINE_VIEWS)/ste_engine.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TABLE_MACRO).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TABLE_MACRO).gds $(ENGINE_VIEWS)/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TABLE_MACRO)_slow_1p08V_125C.lib $(ENGINE_VIEWS)/ste_engine_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TABLE_MACRO)_fast_1p32V_m55C.lib $(ENGINE_VIEWS)/ste_engine_fast.lib
 # the engine's RTL is read as a black box, but its store macro must still be known to the front end
@@ -44,7 +44,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 600}
 
 # clock tree, with the link's port flip-flops on a branch of their own
 export STE_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/lombok_ste/legalize.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/lombok_ste/post_cts.tcl
+# sign-off times slow with max RC and fast with min RC, 12% either side of the flow's nominal extraction
+export SETUP_SLACK_MARGIN = 0.35
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lombok_ste/antennas.tcl

@@ -37,6 +37,10 @@ export PLACE_DENSITY = 0.62
 
 # clock tree
 export STE_SDC_FILE = $(SDC_FILE)
+# sign-off reads max RC (nominal times 1.12) at slow and min RC at fast, which the flow's nominal extraction
+# does not see: engine place 3 missed setup by 0.43 ns and hold by 0.02 ns at sign-off after meeting both here
+export SETUP_SLACK_MARGIN = 0.35
+export HOLD_SLACK_MARGIN = 0.1
 
 # timing views and abstract, from the routed database
 export STE_ABSTRACT_TCL = $(PROJECT_ROOT)/scripts/write_abstract.tcl

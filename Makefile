@@ -372,3 +372,11 @@ scan-shift-failure:
 .PHONY: signoff
 signoff:
 	scripts/signoff_all.sh
+
+# the sum path run reaches the cases that the review asks for, watched at the engines' ports in Icarus
+.PHONY: probe-sum-path probe-sum-path-failure
+probe-sum-path:
+	scripts/probe_sum_path.sh
+
+probe-sum-path-failure:
+	scripts/probe_sum_path.sh --failure

@@ -80,7 +80,8 @@
       "+test=fabric_reset",
       "+test=tags",
       "+test=hold_results",
-      "+test=registers"
+      "+test=registers",
+      "+test=sum_path"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,9 @@ floorplan and the design's own hazards. Each row below is a fault that was
 shown with a failing case, the fix that the specification now carries, and the
 test or run that covers it. Rows R1 to R8 come from the first review of the
 plan, rows S1 to S5 from a second review, and rows P1 onwards from the review of
-the specification while it was written.
+the specification while it was written. Rows T1 to T5 come from the review of
+the sum path after trial placement of the top, which replaced the whole-kernel
+queues by a beat-by-beat merge.
 
 Test names are runs of the top-level testbench (``+test=NAME``), which signoff's
 bench check executes.
@@ -163,3 +165,67 @@ bench check executes.
        in a single tracking frame, so no later frame reads a center written
        under the stall. The ordering itself rests on the argument in the
        specification (Prior table).
+   * - T1
+     - At trial placement the sum arbiter held nine 149-bit beats for each
+       engine, about 5,400 flip-flops, so that the normalizer could take one
+       kernel at a time. Its output multiplexer was the worst path (-4.01 ns,
+       37 endpoints), the spine stood at about 70% utilization and 38% of the
+       global placement tiles were over capacity.
+     - high
+     - The engines' sum streams are merged beat by beat in registered stages
+       that follow the floorplan. The top keeps each engine's context (``Et``
+       and a partial kernel) instead of its data, and a clear empties it with
+       the engines. The normalizer pipes follow LANES.
+     - ``workload`` (``estimate_interval`` at 192/N over two tracking frames of
+       32 lines with ``bf_valid`` high), ``sum_path`` (a disable while all four
+       engines hold a partial kernel at the top, as the probe of T2 confirms,
+       then a new ensemble checked against the model). Top placement and the cell counts by unit are not
+       yet run on the merge.
+   * - T2
+     - At 3 lanes with the engines in phase, the first beats of engines 0 and 1
+       reach the single normalizer pipe two cycles apart. An ``Et`` reciprocal
+       square root that shares one multiplier between its steps never forms
+       engine 1's first product, and every ``rho`` of that kernel is scaled
+       wrongly with no flag.
+     - high
+     - The ``Et`` reciprocal square root has its own multipliers and takes a
+       first beat every cycle.
+     - ``sum_path`` (every result checked against the model), ``workload``. The
+       run restarts the engines from the link once per four hops, with the
+       restarting beats one cycle apart in every second segment and 1 to 30
+       cycles apart in the others. The engines restart in link order, so first
+       beats meet on consecutive cycles as engine 0 then 1, 1 then 2 and 2 then
+       3. ``scripts/probe_sum_path.sh`` counts at the engines' ports the kernels
+       whose four first beats fall on four consecutive cycles, and fails on
+       none.
+   * - T3
+     - With one register at each merge level, a stall from the peak unit runs
+       through the normalizer's advance, the center merge, 0.8 mm of spine and
+       the column merge into ``sum_ready`` in one cycle. A shorter form of this
+       path missed by 1.58 ns at top placement 2.
+     - medium
+     - Each merge level is a two-entry stage with a registered ready.
+     - ``hold_results`` (the stall from the result port reaches ``bf_ready``, and
+       no word is lost). Top placement timing is not yet run on the merge.
+   * - T4
+     - The plan's top size had no margin. 44,175 cells at trial, less one
+       normalizer pipe (about 6,800) and the queues (about 5,000), plus merge
+       stages, contexts and the fix of T2 (about 2,100), gives about 34,000
+       cells, not 30,000.
+     - medium
+     - The planned top size is about 34,000 cells, to be replaced by the figure
+       of a synthesis of the changed RTL.
+     - size check at the top and cell counts by unit in the run record (not yet
+       run on the merge)
+   * - T5
+     - One engine's ``rho`` at positions 0 to 5 is 0.50, 0.10, 0.10, 0.30, 0.90,
+       0.40. Position 4 becomes the peak in the beat after ``rho(3)`` arrived, and
+       a last-``rho`` register shared by the engines holds another engine's value
+       by then (say 0.80). The fit gives ``q`` = -21 instead of +3, with no flag.
+     - low
+     - Each engine's partial kernel keeps its own last ``rho``.
+     - ``sum_path`` on the case of that name, in which 1,022 and then 1,021 of the
+       1,024 peaks of a tracking frame are interior and on even positions (2, 4,
+       8 and 10, then 4 and 8), so their left neighbour comes from the previous
+       beat. The probe counts those whose peak beat follows another engine's
+       beat, and fails on none. ``model/test_model.py`` holds the example above.

@@ -29,6 +29,22 @@ SLOW_WAVES = {4: (0, 30000, 240), 5: (15000, 12000, 180), 6: (0, 20000, 300), 7:
 # the runs that stop after the first quarter of a tracking frame check lines 0 to 7
 OPENING_LINES = 8
 
+# shifts in samples that put each engine's peaks at positions 2, 4, 8 and 10 in the first tracking
+# frame of the sum path case, and the step of each engine's shift into the second frame
+ENGINE_SHIFTS = [-4.0, -2.0, 2.0, 4.0]
+ENGINE_STEPS = [2.0, 2.0, -2.0, -2.0]
+
+# link schedule of the sum path run, one row per segment of four hops: the cycles from the beat that
+# restarts engine e-1 to the one that restarts engine e, and the delay of a disable after the
+# restart in units of 4 cycles
+SEGMENTS_PER_FRAME = 64
+OPENING_SEGMENTS = 16
+SWEEP_GAPS = [1, 7, 17, 30]
+DISABLE_SEGMENT = 5
+DISABLE_DELAY = 40
+IDLE_DISABLE_DELAY = 1020
+SPREAD_GAP = 6
+
 
 class Scene:
     def __init__(self, seed):
@@ -168,6 +184,44 @@ def blanked():
     return frames + [reference] + tracks, [0, 1, 0, 0x80, 0xFF]
 
 
+def sum_path():
+    scene = Scene(606)
+    engine = np.arange(LINES) % 4
+    ripple = 0.45 * wave(0.5, 1.0)
+    first = np.array(ENGINE_SHIFTS)[engine][:, None] + ripple
+    second = first + np.array(ENGINE_STEPS)[engine][:, None]
+    return [scene.reference(), scene.frame(first), scene.frame(second)], [0, 0x31, 0x32]
+
+
+# link schedules
+
+def schedule_row(gaps, disable_delay=0):
+    return gaps[0] | gaps[1] << 8 | gaps[2] << 16 | (disable_delay // 4) << 24
+
+
+# every second segment restarts the engines on consecutive cycles, the others sweep the gaps
+def sweep_schedule():
+    def row(segment):
+        if segment % 2 == 0:
+            return schedule_row((1, 1, 1))
+        step = segment // 2
+        return schedule_row((SWEEP_GAPS[step % 4], SWEEP_GAPS[step // 4 % 4], SWEEP_GAPS[(step + step // 16) % 4]))
+
+    frame = [row(segment) for segment in range(SEGMENTS_PER_FRAME)]
+    # the disable lands while all four engines hold a partial kernel at the top
+    before = [schedule_row((1, 1, 1))] * DISABLE_SEGMENT + [schedule_row((1, 1, 1), DISABLE_DELAY)]
+    opening = [row(SEGMENTS_PER_FRAME + segment) for segment in range(OPENING_SEGMENTS)]
+    return frame + before + opening
+
+
+# engines far enough apart that no four first beats meet, and a disable while all engines are idle
+def spread_schedule():
+    row = schedule_row((SPREAD_GAP,) * 3)
+    rows = [row] * (SEGMENTS_PER_FRAME + DISABLE_SEGMENT + 1 + OPENING_SEGMENTS)
+    rows[SEGMENTS_PER_FRAME + DISABLE_SEGMENT] = schedule_row((SPREAD_GAP,) * 3, IDLE_DISABLE_DELAY)
+    return rows
+
+
 # model run and checks
 
 def run(frames, tags):
@@ -289,6 +343,39 @@ def check_blanked(frames, tracking, tables):
     return lines, failures
 
 
+# an interior peak on an even position takes its left neighbour from the previous beat, where a
+# register shared by the engines would hold the same position of a line on the next engine
+def left_neighbour_exposed(result, other):
+    if not result.valid or result.edge or result.peak % 2 == 1:
+        return False
+    left = other.rho[result.peak - 1]
+    if left > result.rho[result.peak]:
+        return True
+    return model.refine(left, result.rho[result.peak], result.rho[result.peak + 1]) != result.refinement
+
+
+def check_sum_path(frames, tracking, tables):
+    lines = []
+    failures = []
+    for index, (estimates, _) in enumerate(tracking):
+        results = [result for row in estimates for result in row]
+        even = [r for r in results if r.valid and not r.edge and r.peak % 2 == 0]
+        exposed = sum(left_neighbour_exposed(estimates[line][kernel], estimates[(line + 1) % LINES][kernel])
+                      for line in range(LINES) for kernel in range(KERNELS))
+        positions = sorted({r.peak for r in even})
+        lines.append(f"tracking frame {index}: {len(even)} interior peaks on even positions {positions}, "
+                     f"{exposed} of them change with the next engine's left neighbour")
+        if len(even) < 512 or exposed < 256:
+            failures.append(f"even peaks in tracking frame {index}")
+    return lines, failures
+
+
+def peak_positions(tracking):
+    return [tracking[f][0][line][kernel].peak
+            if tracking[f][0][line][kernel].valid and not tracking[f][0][line][kernel].edge else 15
+            for line in range(LINES) for f in range(len(tracking)) for kernel in range(KERNELS)]
+
+
 def hex_lines(values, digits):
     mask = (1 << (4 * digits)) - 1
     return [f"{value & mask:0{digits}x}" for value in values]
@@ -298,7 +385,15 @@ def write(directory, name, rows):
     (directory / name).write_text("\n".join([HEADER] + rows) + "\n")
 
 
-def emit(name, frames, tags, extra_check=None):
+def emit_schedule(name, rows):
+    directory = CASES / name
+    directory.mkdir(parents=True, exist_ok=True)
+    write(directory, "schedule.hex", hex_lines(rows, 8))
+    print(f"case {name}: {len(rows)} link schedule rows")
+    print()
+
+
+def emit(name, frames, tags, extra_check=None, peaks=False):
     tracking, tables = run(frames, tags)
     lines = summarize(name, frames, tags, tracking)
     failures = []
@@ -315,6 +410,8 @@ def emit(name, frames, tags, extra_check=None):
              for line in range(LINES) for f in range(len(tracking)) for kernel in range(KERNELS)]
     write(directory, "expected.hex", hex_lines(words, 8))
     write(directory, "meta.hex", hex_lines([len(frames), len(tracking), tags.count(0), 0], 8))
+    if peaks:
+        write(directory, "peaks.hex", hex_lines(peak_positions(tracking), 1))
     write(directory, "summary.txt", lines)
 
     for text in lines:
@@ -332,6 +429,9 @@ def main():
     failures += emit("ensembles", *ensembles(), check_ensembles)
     failures += emit("blanked", *blanked(), check_blanked)
     failures += emit("tags", *single_frame(303, 0x2A), check_single)
+    failures += emit("sum_path", *sum_path(), check_sum_path, peaks=True)
+    emit_schedule("sum_path", sweep_schedule())
+    emit_schedule("sum_path_spread", spread_schedule())
 
     total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     print(f"tests/cases: {total} bytes")

@@ -148,6 +148,33 @@ class Refinement(unittest.TestCase):
             model.refine(1000, 0, 0)
 
 
+class LeftNeighbour(unittest.TestCase):
+    # rho 0.50, 0.10, 0.10, 0.30, 0.90, 0.40 at positions 0 to 5: the peak at 4 arrives in the beat
+    # after its left neighbour
+    def test_neighbour_from_the_previous_beat(self):
+        rho = [round(value * model.RHO_ONE) for value in (0.50, 0.10, 0.10, 0.30, 0.90, 0.40)] + [0] * 6
+        self.assertEqual(model.peak(rho), 4)
+        self.assertEqual(model.refine(rho[3], rho[4], rho[5]), 3)
+        self.assertEqual(model.refine(round(0.80 * model.RHO_ONE), rho[4], rho[5]), -21)
+
+    def test_peak_list_follows_the_expected_words(self):
+        import gen_cases
+
+        reference = np.tile(np.arange(model.SAMPLES) * 37 % 2001 - 1000, (model.LINES, 1))
+        first = np.roll(reference, 2, axis=1)
+        first[5] = np.roll(reference[5], -3)
+        second = first.copy()
+        second[5] = np.roll(reference[5], -1)
+        tracking, _ = gen_cases.run([reference, first, second], [0, 1, 2])
+        peaks = gen_cases.peak_positions(tracking)
+        self.assertEqual(len(peaks), 2 * model.LINES * model.KERNELS)
+        self.assertEqual(peaks[(5 * 2 + 0) * model.KERNELS + 10], 9)
+        self.assertEqual(peaks[(6 * 2 + 0) * model.KERNELS + 10], 4)
+        self.assertEqual(peaks[(6 * 2 + 1) * model.KERNELS + 10], 6)
+        self.assertEqual(peaks[(5 * 2 + 1) * model.KERNELS + 10], tracking[1][0][5][10].peak)
+        self.assertNotEqual(tracking[1][0][5][10].peak, 9)
+
+
 class PeakAndTies(unittest.TestCase):
     def test_largest_wins(self):
         rho = [0] * 12

@@ -248,6 +248,7 @@ module lombok_ste_tb;
 
   // beamformer link
 
+  int result_mode = MODE_CHECK;
   longint beats_taken = 0;
   longint link_stalls = 0;
   int link_stall_run = 0;
@@ -258,7 +259,7 @@ module lombok_ste_tb;
 
   function automatic int link_gap();
     int draw;
-    if (test_name != "stalls") return 0;
+    if (test_name != "stalls" && !$test$plusargs("link_gaps")) return 0;
     draw = int'(random_word() % 10000);
     if (draw < 3) return random_range(100, 800);
     if (draw < 1000) return random_range(1, 6);
@@ -266,17 +267,20 @@ module lombok_ste_tb;
   endfunction
 
   // call at a falling clk edge
-  task automatic send_beat(logic [31:0] data, logic [4:0] line, logic [7:0] tag);
-    int gap;
-    logic ready;
-    gap = link_gap();
-    repeat (gap) begin
+  task automatic link_idle(int cycles);
+    repeat (cycles) begin
       bf_valid = 1'b0;
       bf_data = random_word();
       bf_line = 5'(random_word());
       bf_frame = 8'(random_word());
       @(negedge clk);
     end
+  endtask
+
+  // call at a falling clk edge
+  task automatic send_beat(logic [31:0] data, logic [4:0] line, logic [7:0] tag);
+    logic ready;
+    link_idle(link_gap());
 
     bf_valid = 1'b1;
     bf_data = data;
@@ -329,7 +333,6 @@ module lombok_ste_tb;
 
   // results
 
-  int result_mode = MODE_CHECK;
   int ready_mode = READY_ALWAYS;
   int ready_hold_left = 0;
   logic ready_hold_value = 1'b1;
@@ -477,7 +480,7 @@ module lombok_ste_tb;
 
   // register port
 
-  typedef struct {
+  typedef struct packed {
     logic select;
     logic [1:0] trans;
     logic write;
@@ -485,10 +488,13 @@ module lombok_ste_tb;
     logic [11:0] address;
     logic [31:0] wdata;
     int wait_states;
-    logic [31:0] rdata;
   } ahb_transfer_t;
 
-  ahb_transfer_t ahb_queue [$];
+  localparam int AHB_QUEUE_SIZE = 20;
+
+  ahb_transfer_t ahb_queue [AHB_QUEUE_SIZE];
+  logic [31:0] ahb_read [AHB_QUEUE_SIZE];
+  int ahb_length = 0;
 
   function automatic ahb_transfer_t ahb_item(logic select, logic [1:0] trans, logic write, logic [2:0] size,
                                              logic [11:0] address, logic [31:0] wdata = '0, int wait_states = 0);
@@ -500,9 +506,17 @@ module lombok_ste_tb;
     item.address = address;
     item.wdata = wdata;
     item.wait_states = wait_states;
-    item.rdata = '0;
     return item;
   endfunction
+
+  task automatic ahb_push(ahb_transfer_t item);
+    if (ahb_length == AHB_QUEUE_SIZE) begin
+      fail("AHB transfer list full");
+      finish_run();
+    end
+    ahb_queue[ahb_length] = item;
+    ahb_length++;
+  endtask
 
   // call at a falling hclk edge; the first address phase goes out at once
   task automatic ahb_execute();
@@ -511,16 +525,19 @@ module lombok_ste_tb;
     int waits_left;
     logic ready_seen;
     logic [31:0] rdata_seen;
+    ahb_transfer_t address_item;
+    ahb_transfer_t data_item;
     address_index = 0;
     data_index = -1;
     waits_left = 0;
-    while (address_index < ahb_queue.size() || data_index >= 0) begin
-      if (address_index < ahb_queue.size()) begin
-        hsel = ahb_queue[address_index].select;
-        htrans = ahb_queue[address_index].trans;
-        hwrite = ahb_queue[address_index].write;
-        hsize = ahb_queue[address_index].size;
-        haddr = ahb_queue[address_index].address;
+    while (address_index < ahb_length || data_index >= 0) begin
+      if (address_index < ahb_length) begin
+        address_item = ahb_queue[address_index];
+        hsel = address_item.select;
+        htrans = address_item.trans;
+        hwrite = address_item.write;
+        hsize = address_item.size;
+        haddr = address_item.address;
       end else begin
         hsel = 1'b0;
         htrans = TRANS_IDLE;
@@ -529,9 +546,10 @@ module lombok_ste_tb;
         haddr = ADDR_CTRL;
       end
       // all ones outside a write's data phase, so that a transfer taken by mistake sets ENABLE
-      if (data_index >= 0 && ahb_queue[data_index].write) hwdata = ahb_queue[data_index].wdata;
+      if (data_index >= 0) data_item = ahb_queue[data_index];
+      if (data_index >= 0 && data_item.write) hwdata = data_item.wdata;
       else hwdata = 32'hffff_ffff;
-      other_slave_phase = data_index >= 0 && !ahb_queue[data_index].select;
+      other_slave_phase = data_index >= 0 && !data_item.select;
       other_slave_ready = waits_left == 0;
 
       #1;
@@ -540,12 +558,12 @@ module lombok_ste_tb;
       @(posedge hclk);
 
       if (ready_seen) begin
-        if (data_index >= 0) ahb_queue[data_index].rdata = rdata_seen;
+        if (data_index >= 0) ahb_read[data_index] = rdata_seen;
         data_index = -1;
-        if (address_index < ahb_queue.size()) begin
-          if (ahb_queue[address_index].trans[1]) begin
+        if (address_index < ahb_length) begin
+          if (address_item.trans[1]) begin
             data_index = address_index;
-            waits_left = ahb_queue[address_index].wait_states;
+            waits_left = address_item.wait_states;
           end
           address_index++;
         end
@@ -561,17 +579,17 @@ module lombok_ste_tb;
 
   task automatic register_write(logic [11:0] address, logic [31:0] data, logic [2:0] size = SIZE_WORD);
     @(negedge hclk);
-    ahb_queue = {};
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, size, address, data));
+    ahb_length = 0;
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, size, address, data));
     ahb_execute();
   endtask
 
   task automatic register_read(logic [11:0] address, output logic [31:0] data);
     @(negedge hclk);
-    ahb_queue = {};
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, address));
+    ahb_length = 0;
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, address));
     ahb_execute();
-    data = ahb_queue[0].rdata;
+    data = ahb_read[0];
   endtask
 
   task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
@@ -611,7 +629,7 @@ module lombok_ste_tb;
   task automatic check_id();
     logic [31:0] id;
     register_read(ADDR_ID, id);
-    if (id[31:8] !== 24'h535445 || id[7:4] !== 4'd1 || !(id[3:0] inside {4'd3, 4'd4, 4'd6})) begin
+    if (id[31:8] !== 24'h535445 || id[7:4] !== 4'd1 || !(id[3:0] == 4'd3 || id[3:0] == 4'd4 || id[3:0] == 4'd6)) begin
       fail($sformatf("ID reads %08h", id));
     end
     lanes = int'(id[3:0]);
@@ -740,18 +758,37 @@ module lombok_ste_tb;
 
   // runs
 
+  // bf_valid must stay high from the first beat of the workload to its last
+  bit link_watch = 1'b0;
+  longint link_idle_cycles = 0;
+  always @(posedge clk) if (link_watch && bf_valid !== 1'b1) link_idle_cycles++;
+
+  // fails with +case=short or +link_gaps
   task automatic run_workload();
     real interval;
     longint span;
     longint steps;
-    load_case("workload");
+    string name;
+    if (!$value$plusargs("case=%s", name)) name = "workload";
+    load_case(name);
+    if (case_tracking < 2) fail($sformatf("tracking frames in the workload case: %0d, at least 2 needed", case_tracking));
     reset_block();
     check_id();
     enable_core();
     clear_results();
     result_mode = MODE_FORBID;
-    stream_case();
+    @(negedge clk);
+    link_watch = 1'b1;
+    for (int frame = 0; frame < case_frames; frame++) begin
+      if (frame == first_tracking_frame) result_mode = MODE_CHECK;
+      stream_frame(frame);
+    end
+    link_watch = 1'b0;
     check_case_complete("workload");
+    if (link_idle_cycles != 0) fail($sformatf("bf_valid low for %0d cycles within the workload", link_idle_cycles));
+    if (words_checked != case_tracking * WORDS_PER_FRAME) begin
+      fail($sformatf("%0d words checked in the workload, expected %0d", words_checked, case_tracking * WORDS_PER_FRAME));
+    end
 
     span = 0;
     steps = 0;
@@ -764,6 +801,11 @@ module lombok_ste_tb;
     interval = steps > 0 ? real'(span) / real'(steps) : 0.0;
     $display("FIGURE estimate_interval %0.3f", interval);
     $display("FIGURE lanes %0d", lanes);
+    $display("workload: tracking frames %0d, lines %0d, bf_valid low %0d cycles, link stalled %0d cycles",
+             case_tracking, LINES, link_idle_cycles, link_stalls);
+    if (steps == 0 || interval * real'(lanes) > 192.0) begin
+      fail($sformatf("estimate interval %0.3f cycles at %0d lanes is above 192/N", interval, lanes));
+    end
   endtask
 
   task automatic run_stalls();
@@ -879,10 +921,10 @@ module lombok_ste_tb;
         result_mode = MODE_DRAIN;
         pulse_fabric_reset();
         fabric_released = 1'b1;
-        ahb_queue = {};
-        ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
+        ahb_length = 0;
+        ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
         ahb_execute();
-        if (ahb_queue[0].rdata !== 32'h0) fail($sformatf("CTRL reads %08h in the first access after the fabric reset", ahb_queue[0].rdata));
+        if (ahb_read[0] !== 32'h0) fail($sformatf("CTRL reads %08h in the first access after the fabric reset", ahb_read[0]));
       end
       stream_frame(first_tracking_frame, 1000, 1999);
       // waits on a flag, since Verilator 5.046 loses hresetn's asynchronous edge while a
@@ -1004,6 +1046,131 @@ module lombok_ste_tb;
     check_opening_complete("held results");
   endtask
 
+  // sum path
+
+  // a pause empties every engine, and the beats that complete the next hop then restart engines
+  // 0 to 3 at the gaps of one schedule row
+  localparam int SEGMENT_BEATS = 32;
+  localparam int SCHEDULE_ROWS = 128;
+
+  logic [31:0] schedule [SCHEDULE_ROWS];
+  int schedule_length = 0;
+  int schedule_row = 0;
+  int segments_streamed = 0;
+  bit disable_issued = 1'b0;
+  bit disable_done = 1'b0;
+  longint disable_cycle = 0;
+
+  task automatic load_schedule(string name);
+    string path;
+    path = {"tests/cases/", name, "/schedule.hex"};
+    require_file(path);
+    foreach (schedule[row]) schedule[row] = '0;
+    $readmemh(path, schedule);
+    schedule_length = 0;
+    while (schedule_length < SCHEDULE_ROWS && schedule[schedule_length] != '0) schedule_length++;
+    if (schedule_length == 0) begin
+      fail({"no link schedule rows in ", path});
+      finish_run();
+    end
+    schedule_row = 0;
+    $display("link schedule %s: %0d rows", name, schedule_length);
+  endtask
+
+  function automatic int kernel_cycles();
+    return 192 / lanes;
+  endfunction
+
+  task automatic disable_after(int delay);
+    repeat (delay) @(negedge clk);
+    disable_cycle = clk_cycle;
+    register_write(ADDR_CTRL, 32'h0);
+    disable_done = 1'b1;
+  endtask
+
+  // returns at the end of the segment that issued a disable
+  task automatic stream_scheduled(int frame, int first_beat, int last_beat);
+    logic [31:0] row;
+    int completing;
+    row = '0;
+    completing = -1;
+    for (int beat = first_beat; beat <= last_beat; beat++) begin
+      int engine;
+      int position;
+      engine = beat % 4;
+      position = (beat / 4) % 256;
+
+      if (engine == 0 && position % SEGMENT_BEATS == 0) begin
+        if (disable_issued) return;
+        if (schedule_row >= schedule_length) begin
+          fail($sformatf("link schedule ends after %0d rows", schedule_length));
+          finish_run();
+        end
+        row = schedule[schedule_row];
+        schedule_row++;
+        segments_streamed++;
+        link_idle(4 * kernel_cycles());
+        // a line's first kernel waits for two hops, any other for one
+        completing = position == 0 ? 15 : position + 7;
+      end
+
+      if (position == completing && engine > 0) link_idle(int'(row[8 * (engine - 1) +: 8]) - 1);
+      send_case_beat(frame, beat);
+
+      if (position == completing && engine == 3 && row[31:24] != '0) begin
+        disable_issued = 1'b1;
+        fork
+          disable_after(4 * int'(row[31:24]));
+        join_none
+      end
+    end
+  endtask
+
+  task automatic run_sum_path();
+    string schedule_name;
+    logic [31:0] status;
+    longint words_before;
+    load_case("sum_path");
+    if (!$value$plusargs("schedule=%s", schedule_name)) schedule_name = "sum_path";
+    load_schedule(schedule_name);
+    reset_block();
+    check_id();
+    enable_core();
+    clear_results();
+    result_mode = MODE_FORBID;
+
+    // first tracking frame
+    @(negedge clk);
+    stream_frame(0);
+    result_mode = MODE_CHECK;
+    stream_scheduled(first_tracking_frame, 0, BEATS_PER_FRAME - 1);
+    wait_results(WORDS_PER_LINE);
+    words_before = words_checked;
+    $display("first tracking frame in %0d segments, %0d words checked", segments_streamed, words_checked);
+
+    // second tracking frame up to a disable in mid-kernel
+    stream_scheduled(first_tracking_frame + 1, 0, BEATS_PER_FRAME - 1);
+    if (!disable_issued) fail("the link schedule holds no disable");
+    wait (disable_done);
+    disable_issued = 1'b0;
+    wait_core_state(IN_IDLE, "disable in mid-kernel", status);
+    wait_results_quiet(600);
+    $display("disable written at clk cycle %0d, %0d words of the second tracking frame checked",
+             disable_cycle, words_checked - words_before);
+
+    // next ensemble
+    enable_core();
+    clear_results();
+    words_before = words_checked;
+    result_mode = MODE_FORBID;
+    @(negedge clk);
+    stream_frame(0);
+    result_mode = MODE_CHECK;
+    stream_scheduled(first_tracking_frame, 0, OPENING_BEATS - 1);
+    check_opening_complete("ensemble after the disable");
+    $display("%0d segments, %0d words of the next ensemble checked", segments_streamed, words_checked - words_before);
+  endtask
+
   // byte lanes of CTRL
   task automatic check_lanes();
     logic [2:0] sizes [7] = '{SIZE_BYTE, SIZE_BYTE, SIZE_BYTE, SIZE_BYTE, SIZE_HALF, SIZE_HALF, SIZE_WORD};
@@ -1033,10 +1200,10 @@ module lombok_ste_tb;
     for (int trial = 0; trial < 7; trial++) begin
       logic [31:0] id;
       @(negedge hclk);
-      ahb_queue = {};
-      ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, sizes[trial], ADDR_ID + 12'(offsets[trial])));
+      ahb_length = 0;
+      ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, sizes[trial], ADDR_ID + 12'(offsets[trial])));
       ahb_execute();
-      id = ahb_queue[0].rdata;
+      id = ahb_read[0];
       if (id[31:4] !== 28'h5354451) begin
         fail($sformatf("read of size %0d at 0x%03h returns %08h, not the whole ID", sizes[trial], offsets[trial], id));
       end
@@ -1063,18 +1230,18 @@ module lombok_ste_tb;
 
     // start request
     @(negedge hclk);
-    ahb_queue = {};
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'hffff_ffff));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
+    ahb_length = 0;
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'hffff_ffff));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
     ahb_execute();
-    if (ahb_queue[1].rdata !== 32'h3) fail($sformatf("CTRL reads %08h right after ENABLE rose", ahb_queue[1].rdata));
+    if (ahb_read[1] !== 32'h3) fail($sformatf("CTRL reads %08h right after ENABLE rose", ahb_read[1]));
     wait_core_state(IN_ARMED, "start", status);
     @(negedge hclk);
-    ahb_queue = {};
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
+    ahb_length = 0;
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
     ahb_execute();
-    if (ahb_queue[1].rdata !== 32'h1) fail($sformatf("CTRL reads %08h after writing 1 over 1", ahb_queue[1].rdata));
+    if (ahb_read[1] !== 32'h1) fail($sformatf("CTRL reads %08h after writing 1 over 1", ahb_read[1]));
 
     check_lanes();
 
@@ -1098,49 +1265,49 @@ module lombok_ste_tb;
 
     // back to back, with idle and busy cycles and a burst
     @(negedge hclk);
-    ahb_queue = {};
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h0));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_IDLE, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_ID, 32'hffff_ffff));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_BUSY, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_SEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h0));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_ID));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_SEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_BUSY, 1'b0, SIZE_WORD, ADDR_STATUS));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_SEQ, 1'b0, SIZE_WORD, ADDR_STATUS));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_SEQ, 1'b0, SIZE_WORD, ADDR_ESTIMATES));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_ID, 32'h0));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_SEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h0));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
+    ahb_length = 0;
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h0));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
+    ahb_push(ahb_item(1'b1, TRANS_IDLE, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_ID, 32'hffff_ffff));
+    ahb_push(ahb_item(1'b1, TRANS_BUSY, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1));
+    ahb_push(ahb_item(1'b1, TRANS_SEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h0));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_ID));
+    ahb_push(ahb_item(1'b1, TRANS_SEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
+    ahb_push(ahb_item(1'b1, TRANS_BUSY, 1'b0, SIZE_WORD, ADDR_STATUS));
+    ahb_push(ahb_item(1'b1, TRANS_SEQ, 1'b0, SIZE_WORD, ADDR_STATUS));
+    ahb_push(ahb_item(1'b1, TRANS_SEQ, 1'b0, SIZE_WORD, ADDR_ESTIMATES));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_ID, 32'h0));
+    ahb_push(ahb_item(1'b1, TRANS_SEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h0));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
     ahb_execute();
-    if (ahb_queue[1].rdata !== 32'h0) fail($sformatf("CTRL reads %08h right after writing 0", ahb_queue[1].rdata));
-    if (ahb_queue[6].rdata[31:4] !== 28'h5354451) fail($sformatf("burst read of ID returns %08h", ahb_queue[6].rdata));
-    if (ahb_queue[7].rdata !== 32'h0) fail($sformatf("burst read of CTRL returns %08h after idle and busy writes", ahb_queue[7].rdata));
-    if (ahb_queue[9].rdata[31:2] !== 30'h1 || ahb_queue[9].rdata[1:0] == 2'(STATE_SEEKING)) begin
-      fail($sformatf("burst read of STATUS returns %s", status_text(ahb_queue[9].rdata)));
+    if (ahb_read[1] !== 32'h0) fail($sformatf("CTRL reads %08h right after writing 0", ahb_read[1]));
+    if (ahb_read[6][31:4] !== 28'h5354451) fail($sformatf("burst read of ID returns %08h", ahb_read[6]));
+    if (ahb_read[7] !== 32'h0) fail($sformatf("burst read of CTRL returns %08h after idle and busy writes", ahb_read[7]));
+    if (ahb_read[9][31:2] !== 30'h1 || ahb_read[9][1:0] == 2'(STATE_SEEKING)) begin
+      fail($sformatf("burst read of STATUS returns %s", status_text(ahb_read[9])));
     end
-    if (ahb_queue[10].rdata !== 32'h0) fail($sformatf("burst read of ESTIMATES returns %08h", ahb_queue[10].rdata));
-    if (ahb_queue[13].rdata[0] !== 1'b1) fail($sformatf("CTRL reads %08h after a sequential write of 1", ahb_queue[13].rdata));
-    if (ahb_queue[15].rdata[0] !== 1'b0 || ahb_queue[15].rdata[31:2] !== '0) begin
-      fail($sformatf("CTRL reads %08h after writing 0", ahb_queue[15].rdata));
+    if (ahb_read[10] !== 32'h0) fail($sformatf("burst read of ESTIMATES returns %08h", ahb_read[10]));
+    if (ahb_read[13][0] !== 1'b1) fail($sformatf("CTRL reads %08h after a sequential write of 1", ahb_read[13]));
+    if (ahb_read[15][0] !== 1'b0 || ahb_read[15][31:2] !== '0) begin
+      fail($sformatf("CTRL reads %08h after writing 0", ahb_read[15]));
     end
     wait_core_state(IN_IDLE, "disable", status);
 
     // another slave's transfers
     @(negedge hclk);
-    ahb_queue = {};
-    ahb_queue.push_back(ahb_item(1'b0, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1, 3));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h0));
-    ahb_queue.push_back(ahb_item(1'b0, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL, 32'h0, 2));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
-    ahb_queue.push_back(ahb_item(1'b0, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1, 1));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
+    ahb_length = 0;
+    ahb_push(ahb_item(1'b0, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1, 3));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h0));
+    ahb_push(ahb_item(1'b0, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL, 32'h0, 2));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
+    ahb_push(ahb_item(1'b0, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'h1, 1));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
     ahb_execute();
-    if (ahb_queue[3].rdata !== 32'h0 || ahb_queue[5].rdata !== 32'h0) begin
-      fail($sformatf("CTRL reads %08h and %08h around another slave's transfers", ahb_queue[3].rdata, ahb_queue[5].rdata));
+    if (ahb_read[3] !== 32'h0 || ahb_read[5] !== 32'h0) begin
+      fail($sformatf("CTRL reads %08h and %08h around another slave's transfers", ahb_read[3], ahb_read[5]));
     end
 
     // start pending through a core reset
@@ -1160,12 +1327,12 @@ module lombok_ste_tb;
     // first access after a fabric reset
     @(negedge hclk);
     pulse_fabric_reset();
-    ahb_queue = {};
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_ID));
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
+    ahb_length = 0;
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_ID));
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b0, SIZE_WORD, ADDR_CTRL));
     ahb_execute();
-    if (ahb_queue[0].rdata[31:4] !== 28'h5354451 || ahb_queue[1].rdata !== 32'h0) begin
-      fail($sformatf("first reads after the fabric reset return ID %08h, CTRL %08h", ahb_queue[0].rdata, ahb_queue[1].rdata));
+    if (ahb_read[0][31:4] !== 28'h5354451 || ahb_read[1] !== 32'h0) begin
+      fail($sformatf("first reads after the fabric reset return ID %08h, CTRL %08h", ahb_read[0], ahb_read[1]));
     end
     wait_core_state(IN_IDLE, "disable after the fabric reset", status);
   endtask
@@ -1225,8 +1392,8 @@ module lombok_ste_tb;
   endtask
 
   task automatic first_cycle_write(logic value);
-    ahb_queue = {};
-    ahb_queue.push_back(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'(value)));
+    ahb_length = 0;
+    ahb_push(ahb_item(1'b1, TRANS_NONSEQ, 1'b1, SIZE_WORD, ADDR_CTRL, 32'(value)));
     ahb_execute();
   endtask
 
@@ -1336,20 +1503,20 @@ module lombok_ste_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": run_workload();
-      "stalls": run_stalls();
-      "ensembles": run_ensembles();
-      "core_reset_ref": run_core_reset(1'b0);
-      "core_reset_track": run_core_reset(1'b1);
-      "blanked": run_blanked();
-      "resets": run_resets();
-      "fabric_reset": run_fabric_reset();
-      "tags": run_tags();
-      "hold_results": run_hold_results();
-      "registers": run_registers();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // an if chain, since Icarus cannot compare strings in a case statement
+    if (test_name == "workload") run_workload();
+    else if (test_name == "stalls") run_stalls();
+    else if (test_name == "ensembles") run_ensembles();
+    else if (test_name == "core_reset_ref") run_core_reset(1'b0);
+    else if (test_name == "core_reset_track") run_core_reset(1'b1);
+    else if (test_name == "blanked") run_blanked();
+    else if (test_name == "resets") run_resets();
+    else if (test_name == "fabric_reset") run_fabric_reset();
+    else if (test_name == "tags") run_tags();
+    else if (test_name == "hold_results") run_hold_results();
+    else if (test_name == "sum_path") run_sum_path();
+    else if (test_name == "registers") run_registers();
+    else fail({"unknown test ", test_name});
     finish_run();
   end
 

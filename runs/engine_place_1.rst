@@ -5,7 +5,7 @@ Run: ``ste_engine`` through detailed placement (ORFS 3_place) from the RTL of
 commit 0d71724 at 3 lanes, on the generated floorplan (die 1,535.04 by
 1,096.20 um, 1.4 to 1). Timing was read with OpenSTA on ``3_place.odb`` at
 slow_1p08V_125C with placement parasitics, ideal clocks, 0.26 ns setup
-uncertainty and 5% derate, ``scan_en`` held at 0 (``build/lead/sta_engine.tcl``).
+uncertainty and 5% derate, ``scan_en`` held at 0 (the reading that ``scripts/sta_stage.tcl`` makes; the figures here came from an earlier copy of it that was not committed).
 
 Tool lines::
 

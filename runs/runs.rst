@@ -3,9 +3,11 @@ Runs
 
 Timing is setup at slow_1p08V_125C with 5% derate and 0.26 ns uncertainty
 (hold at the same corner before any hold repair), from placement parasitics
-and ideal clocks unless a record says otherwise. Overflow is the global
-placer's estimate of routing overflow (share of tiles). DRC is not counted
-before routing.
+and ideal clocks unless a record says otherwise. Rows marked full sign-off
+give the figures of ``signoff run`` on the routed layout, with extracted
+parasitics (hold at fast_1p32V_m40C where marked). Overflow is the global
+placer's estimate of routing overflow (share of tiles) unless the row names the
+global route. DRC is not counted before routing.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +82,36 @@ before routing.
      - not read
      - not run
      - die 8.95 mm2
+   * - `engine route 1 <engine_route_1.rst>`_
+     - 3c20dca
+     - engine
+     - GDS, full sign-off
+     - -0.43
+     - not read
+     - -0.016 (fast)
+     - 0 (global route)
+     - 0
+     - die 1.718 mm2
+   * - engine route 2 (in `engine route 1 <engine_route_1.rst>`_)
+     - 053bd8c
+     - engine
+     - GDS, full sign-off
+     - +0.24
+     - 0.00
+     - +0.042 (fast)
+     - 0 (global route)
+     - 0
+     - die 1.683 mm2, 65.1%
+   * - `top place 4 <top_place_4.rst>`_
+     - 053bd8c
+     - top
+     - detailed placement, global route
+     - +1.45 (placement), +0.31 (global route)
+     - 0.00
+     - +0.19 (global route)
+     - 42.1% placement estimate, 0 global route
+     - not run
+     - die 8.37 mm2
    * - `mutants <mutants.rst>`_
      - 0f7fdce
      - top

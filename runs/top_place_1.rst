@@ -6,7 +6,7 @@ from commit ea88bed, on the generated floorplan (die 3,161.76 by 2,831.22 um)
 with the engine's early abstract from engine placement 2. Timing was read with
 OpenSTA on ``3_4_place_resized.odb`` at slow_1p08V_125C, placement
 parasitics, ideal clocks, 0.26 ns setup uncertainty and 5% derate, with the
-engine's slow Liberty view (``build/lead/sta_top.tcl``).
+engine's slow Liberty view (the reading that ``scripts/sta_stage.tcl`` makes; the figures here came from an earlier copy of it that was not committed).
 
 Tool lines::
 

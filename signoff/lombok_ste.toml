@@ -31,11 +31,13 @@ gds = "$engine/6_final.gds"
 lib = { slow = "$engine/ste_engine_slow.lib", typical = "$engine/ste_engine_typ.lib", fast = "$engine/ste_engine_fast.lib" }
 
 # in shift the functional ports keep their functional delays against the slower clocks
+# the link counts from the clk pin in every mode
 [[timing.port]]
 name = ["bf_*"]
 modes = ["shift"]
 input_ns = [0.0, 5.65]
 output_ns = [0.0, 5.65]
+against = "pin"
 
 [[timing.port]]
 name = "res_*"
@@ -56,9 +58,16 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.offset]]
-name = ["u_link_ingress/bf_valid_q", "u_link_ingress/bf_ready", "u_link_ingress/bf_ready_q", "u_link_ingress/bf_data_q",
-        "u_link_ingress/bf_line_q", "u_link_ingress/bf_frame_q"]
+name = ["u_link_ingress/bf_valid_q*", "u_link_ingress/bf_ready*", "u_link_ingress/bf_data_q*",
+        "u_link_ingress/bf_line_q*", "u_link_ingress/bf_frame_q*"]
 reason = "the link budget counts from the clk pin, so its port flip-flops take a short early branch of the tree"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_engine0", "u_engine1", "u_engine2", "u_engine3"]
+modes = ["func"]
+reason = "each engine takes rst_n at its pin and releases it through its own ste_reset_sync, signed off at its level"
 
 [[crossing]]
 scheme = "reset"
@@ -77,6 +86,11 @@ scheme = "synchroniser"
 from = ["u_control_sync/request_q", "u_control_sync/acknowledge_q", "u_status_sync/request_q",
         "u_status_sync/acknowledge_q"]
 reason = "four-phase request and acknowledge of the control and status handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_sync/core_alive"]
+reason = "level set once the core leaves reset, read by the fabric through ste_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -49,6 +49,9 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/lombok_ste/post_cts.tcl
 # sign-off times slow with max RC and fast with min RC, 12% either side of the flow's nominal extraction
 export SETUP_SLACK_MARGIN = 0.35
 export HOLD_SLACK_MARGIN = 0.1
+# top place 4 left long nets from weak drivers at 2.5 ns of slew and 380 fF under sign-off's max RC
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lombok_ste/antennas.tcl

@@ -62,6 +62,27 @@ name = ["u_link_ingress/bf_valid_q*", "u_link_ingress/bf_ready*", "u_link_ingres
         "u_link_ingress/bf_line_q*", "u_link_ingress/bf_frame_q*"]
 reason = "the link budget counts from the clk pin, so its port flip-flops take a short early branch of the tree"
 
+# AHB-Lite register port
+[[allow]]
+what = "unread_input"
+names = ["hsize[2]", "htrans[0]", "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]",
+         "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]",
+         "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
+         "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]",
+         "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "only CTRL.ENABLE (hwdata[0]) is writable, transfers are at most a word, and SEQ and NONSEQ are handled alike"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "every transfer completes with OKAY"
+
+# read-only tables, which synthesis turns into ROMs with their address register moved to the data side
+[[retimed]]
+registers = ["u_normalizer.g_pipe*.u_reference_rsqrt.mantissa_q*", "u_normalizer.u_track_rsqrt.mantissa_q*",
+             "u_peak_fit.u_divide.operand_a_q*"]
+reason = "the seed, square and offset tables of the roots and the divide's seed table are read from a registered index"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]

@@ -119,6 +119,52 @@ foreach net [$block getNets] {
   puts "clock fanout: [$net getName] split into [expr {([llength $loads] + 7) / 8}] groups"
 }
 
+# a register that placement pulled away from the rest of its gated clock's sinks hangs on a long leaf wire, whose
+# slew broke the 150 ps limit at 1.4 mm (top run 2), so a sink over 900 um away gets a repeater every 450 um
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] from_x from_y
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match "sg13g2_buf*" [$master getName]] || [$master isBlock]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    if {$length < 900000} {
+      continue
+    }
+    set steps [expr {int($length / 450000)}]
+    set feed $net
+    for {set step 1} {$step <= $steps} {incr step} {
+      set repeater [odb::dbInst_create $block $buffer_master clkbuf_repeat_$repeaters]
+      set repeated [odb::dbNet_create $block clknet_repeat_$repeaters]
+      $repeated setSigType CLOCK
+      [$repeater findITerm A] connect $feed
+      [$repeater findITerm X] connect $repeated
+      set fraction [expr {double($step) / ($steps + 1)}]
+      $repeater setLocation [expr {int($from_x + $fraction * ($x - $from_x))}] \
+        [expr {int($from_y + $fraction * ($y - $from_y))}]
+      $repeater setPlacementStatus PLACED
+      set feed $repeated
+      incr repeaters
+    }
+    $iterm disconnect
+    $iterm connect $feed
+    puts "clock repeaters: [[$iterm getInst] getName] [expr {$length / 1000}] um from its leaf buffer, $steps repeaters"
+  }
+}
+
 global_connect
 detailed_placement
 

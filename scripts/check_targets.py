@@ -4,7 +4,7 @@ openroad -python -no_init -exit scripts/check_targets.py [--only PART,...] [--st
 """
 
 import argparse
-import math
+import json
 import os
 import subprocess
 import sys
@@ -24,10 +24,7 @@ UTILIZATION_TOLERANCE = 0.005
 
 # the levels' drops add, and the whole may take 3% of the supply
 IR_TOTAL_PCT = 3.0
-SUPPLY_VOLTS = 1.2
-ACTIVITY = 0.2
 
-ENGINE_SDC = ROOT / "constraints" / "ste_engine_func.sdc"
 TOP_SDC = ROOT / "constraints" / "lombok_ste_func.sdc"
 LINK_PORTS = "bf_*"
 LINK_FLOPS = "u_link_ingress/bf_*"
@@ -179,52 +176,21 @@ class Targets:
         self.need(engine_view)
         return liberty(corner, "RM_IHPSG13_1P_256x32_c2_bm_bist") + [engine_view]
 
-    def drops(self, name, database, spef, views, sdc, block_power=""):
-        reports = self.out / f"ir_{name}"
-        reports.mkdir(exist_ok=True)
-        lines = self.session(f"ir_{name}", "ir_drop.tcl", {
-            "STE_IR_LIBS": " ".join(map(str, views)),
-            "STE_IR_ODB": str(database),
-            "STE_IR_SPEF": str(spef or ""),
-            "STE_IR_SDC": str(sdc),
-            "STE_IR_ACTIVITY": str(self.args.activity),
-            "STE_IR_BLOCK_POWER": block_power,
-            "STE_IR_VOLTS": str(SUPPLY_VOLTS),
-            "STE_IR_REPORTS": str(reports.resolve()),
-        })
-        power = [float(words[1]) for words in lines if words[0] == "power"]
-        drops = {words[1]: 100 * float(words[2]) / SUPPLY_VOLTS for words in lines if words[0] == "drop"}
-        if len(power) != 1 or not drops or any(math.isnan(value) for value in drops.values()):
-            raise CannotRun(f"ir_drop.tcl gave {len(power)} power figures and {len(drops)} drops for {name}")
-        return power[0], drops
-
     def ir(self):
-        shares = {}
-        for level, path in (("ste_engine", self.args.engine_limits), ("lombok_ste", self.args.top_limits)):
-            shares[level] = tomllib.loads(Path(path).read_text())["limits"]["ir_drop_pct"]
-        note = f"at activity {self.args.activity:g}"
-
-        database, spef = self.routed(self.engine)
-        engine_power, engine = self.drops("ste_engine", database, spef,
-                                          liberty("typ", "RM_IHPSG13_1P_512x32_c2_bm_bist"),
-                                          ENGINE_SDC)
-        for net, drop in sorted(engine.items()):
-            self.verdict(drop <= shares["ste_engine"],
-                         f"engine static IR drop on {net}: {drop:.2f}%, at most {shares['ste_engine']:g}% "
-                         f"({engine_power * 1e3:.1f} mW {note})")
-
-        database, spef = self.routed(self.top)
-        top_power, top = self.drops("lombok_ste", database, spef, self.top_views("typ"),
-                                    TOP_SDC, f"u_engine* {engine_power}")
-        for net in sorted(engine.keys() | top.keys()):
-            if net not in engine or net not in top:
-                self.verdict(False, f"static IR drop: {net} is a supply net of one level only")
-                continue
-            total = engine[net] + top[net]
-            self.verdict(top[net] <= shares["lombok_ste"] and total <= IR_TOTAL_PCT,
-                         f"top static IR drop on {net}: {top[net]:.2f}%, at most {shares['lombok_ste']:g}%, "
-                         f"and with the engine's {total:.2f}%, at most {IR_TOTAL_PCT:g}% "
-                         f"({top_power * 1e3:.1f} mW in all {note})")
+        # the sign-off command measures each level's drop against its share; the sum of the two is the target here
+        drops = {}
+        for level, limits, report in (("ste_engine", self.args.engine_limits, self.args.engine_signoff),
+                                      ("lombok_ste", self.args.top_limits, self.args.top_signoff)):
+            share = tomllib.loads(Path(limits).read_text())["limits"]["ir_drop_pct"]
+            self.need(Path(report))
+            figures = json.loads(Path(report).read_text()).get("figures", {})
+            if "ir_drop_pct" not in figures:
+                raise CannotRun(f"{report} has no ir_drop_pct figure")
+            drops[level] = figures["ir_drop_pct"]
+            self.verdict(drops[level] <= share,
+                         f"{level} static IR drop: {drops[level]:.2f}%, at most {share:g}% (sign-off run {report})")
+        total = sum(drops.values())
+        self.verdict(total <= IR_TOTAL_PCT, f"static IR drop of both levels: {total:.2f}%, at most {IR_TOTAL_PCT:g}%")
 
 
 class CannotRun(Exception):
@@ -242,7 +208,8 @@ def main():
     parser.add_argument("--top-limits", default=str(ROOT / "signoff" / "lombok_ste.limits.toml"))
     parser.add_argument("--link-ports", default=LINK_PORTS)
     parser.add_argument("--link-flops", default=LINK_FLOPS)
-    parser.add_argument("--activity", type=float, default=ACTIVITY, help="toggles per clock cycle on every net")
+    parser.add_argument("--engine-signoff", default=str(ROOT / "build" / "signoff" / "ste_engine" / "report.json"))
+    parser.add_argument("--top-signoff", default=str(ROOT / "build" / "signoff" / "lombok_ste" / "report.json"))
     parser.add_argument("--platform", default=str(ROOT / "build" / "platform" / "ihp-sg13g2"))
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", default=str(ROOT / "build" / "check_targets"))

@@ -1,5 +1,7 @@
+import math
 import sys
 from pathlib import Path
+from unittest import mock
 
 import numpy as np
 
@@ -44,6 +46,14 @@ DISABLE_SEGMENT = 5
 DISABLE_DELAY = 40
 IDLE_DISABLE_DELAY = 1020
 SPREAD_GAP = 6
+
+# slow waves of the exact seed case, as period and amplitude of line 0 with their step per line,
+# the shift and swing of each tracking frame, which leave centers of 3 and 4 for the second one,
+# and the least energy that a fitted hop keeps
+EXACT_PERIOD = (40, 4)
+EXACT_AMPLITUDE = (9000, 300)
+EXACT_SHIFTS = [(-3.5, 0.8), (-3.8, 0.6)]
+EXACT_HOP_FLOOR = 1600
 
 
 class Scene:
@@ -182,6 +192,83 @@ def blanked():
     tracks[0][5, kernel_span(7)] = 0
 
     return frames + [reference] + tracks, [0, 1, 0, 0x80, 0xFF]
+
+
+# mantissas at which the Newton-Raphson product T * u lies within 8 of a carry into bit 17, the only
+# ones at which the low bits of its carry-save sum and carry reach y. They are the mantissas whose
+# seed needs no correction (p = 2^16), 31 in all.
+def exact_mantissas():
+    exact = []
+    for mantissa in range(1 << 14, 1 << 16):
+        seed = model.RSQRT_SEEDS[(mantissa >> 10) - 16]
+        product = (mantissa * ((seed * seed) >> 16)) >> 16
+        if (seed * (3 * (1 << 16) - product)) & 0x1FFFF < 8:
+            exact.append(mantissa)
+    return exact
+
+
+EXACT_MANTISSAS = exact_mantissas()
+
+
+def exact_energies():
+    return sorted((mantissa << (20 - 2 * shift), (mantissa + 1) << (20 - 2 * shift))
+                  for shift in range(11) for mantissa in EXACT_MANTISSAS)
+
+
+def exact_mantissa(energy):
+    if energy == 0:
+        return False
+    shift, _ = model.normalize(energy)
+    return ((energy << (2 * shift)) >> 20) in EXACT_MANTISSAS
+
+
+# scales a hop to an energy in [low, high), then moves single samples onto it
+def fit_hop(hop, low, high, rng):
+    goal = (low + high) // 2
+    fitted = np.rint(hop * math.sqrt(goal / max(1, int(hop @ hop)))).astype(np.int64)
+    for _ in range(64):
+        energy = int(fitted @ fitted)
+        if low <= energy < high:
+            return fitted
+        index = rng.randint(len(fitted))
+        value = int(fitted[index])
+        magnitude = round(math.sqrt(max(0, value * value + goal - energy)))
+        fitted[index] = min(32767, magnitude) * (-1 if value < 0 else 1)
+    return None
+
+
+# every kernel but the last of a line gets a tracking energy with an exact mantissa, by fitting
+# the second hop of the kernel to the first, which the kernel before has fixed
+def exact_track(track, rng):
+    intervals = exact_energies()
+    fitted = track.copy()
+    for line in range(LINES):
+        for kernel in range(KERNELS - 1):
+            first = fitted[line, 16 * kernel:16 * kernel + 16]
+            second = fitted[line, 16 * kernel + 16:16 * kernel + 32]
+            first_energy = int(first @ first)
+            energy = first_energy + int(second @ second)
+            reachable = [(low, high) for low, high in intervals if low > first_energy + EXACT_HOP_FLOOR]
+            low, high = min(reachable, key=lambda interval: abs(interval[0] - energy))
+            hop = fit_hop(second, low - first_energy, high - first_energy, rng)
+            if hop is not None:
+                fitted[line, 16 * kernel + 16:16 * kernel + 32] = hop
+    return fitted
+
+
+def exact_seed(fit=True):
+    rng = np.random.RandomState(808)
+    reference = np.zeros((LINES, SAMPLES), dtype=np.int64)
+    tracks = [np.zeros((LINES, SAMPLES), dtype=np.int64) for _ in EXACT_SHIFTS]
+    for line in range(LINES):
+        period = EXACT_PERIOD[0] + EXACT_PERIOD[1] * line
+        amplitude = EXACT_AMPLITUDE[0] + EXACT_AMPLITUDE[1] * line
+        reference[line] = slow_wave(0, amplitude, period, 0.0)
+        for track, (shift, swing) in zip(tracks, EXACT_SHIFTS):
+            track[line] = slow_wave(0, amplitude, period, shift + swing * math.sin(2 * math.pi * line / LINES))
+    if fit:
+        tracks = [exact_track(track, rng) for track in tracks]
+    return [reference] + tracks, [0, 0x41, 0x42]
 
 
 def sum_path():
@@ -343,6 +430,35 @@ def check_blanked(frames, tracking, tables):
     return lines, failures
 
 
+def lowered_track_correlation(cross, track_energy, reference_energy):
+    if track_energy == 0 or reference_energy == 0:
+        return 0
+    track_shift, track_y = model.normalize(track_energy)
+    reference_shift, reference_y = model.normalize(reference_energy)
+    scale = ((track_y - 1) * reference_y) >> 16
+    return (((cross << (track_shift + reference_shift)) >> 20) * scale) >> 18
+
+
+# words that change when yt comes out one lower, as it does when the low bits of the Newton product
+# are wrong by 8
+def check_exact_seed(frames, tracking, tables):
+    lines = []
+    failures = []
+    for index, (estimates, _) in enumerate(tracking):
+        results = [result for row in estimates for result in row]
+        exact = [result for result in results if exact_mantissa(result.track_energy)]
+        with mock.patch.object(model, "correlation", lowered_track_correlation):
+            lowered = [model.estimate(r.cross, r.reference_energy, r.track_energy, r.center, r.line, r.kernel)
+                       for r in exact]
+        changed = sum(low.word != result.word for low, result in zip(lowered, exact))
+        centers = sorted({result.center for result in results})
+        lines.append(f"tracking frame {index}: {len(exact)} kernels with an exact seed, {changed} words change "
+                     f"with yt one lower, centers {centers}")
+        if len(exact) < 900 or changed < 50:
+            failures.append(f"exact seeds in tracking frame {index}")
+    return lines, failures
+
+
 # an interior peak on an even position takes its left neighbour from the previous beat, where a
 # register shared by the engines would hold the same position of a line on the next engine
 def left_neighbour_exposed(result, other):
@@ -422,7 +538,21 @@ def emit(name, frames, tags, extra_check=None, peaks=False):
     return failures
 
 
+# the exact seed check on the case without its fitted energies, which it must reject
+def show_unfitted():
+    frames, tags = exact_seed(fit=False)
+    tracking, tables = run(frames, tags)
+    lines, failures = check_exact_seed(frames, tracking, tables)
+    for text in lines:
+        print(text)
+    for text in failures:
+        print(f"case exact_seed without fitted energies: missing {text}")
+    return 1 if failures else 0
+
+
 def main():
+    if sys.argv[1:] == ["--unfitted"]:
+        return show_unfitted()
     failures = []
     failures += emit("workload", *workload())
     failures += emit("short", *single_frame(202, 1), check_single)
@@ -430,6 +560,7 @@ def main():
     failures += emit("blanked", *blanked(), check_blanked)
     failures += emit("tags", *single_frame(303, 0x2A), check_single)
     failures += emit("sum_path", *sum_path(), check_sum_path, peaks=True)
+    failures += emit("exact_seed", *exact_seed(), check_exact_seed)
     emit_schedule("sum_path", sweep_schedule())
     emit_schedule("sum_path_spread", spread_schedule())
 

@@ -175,6 +175,36 @@ class LeftNeighbour(unittest.TestCase):
         self.assertNotEqual(tracking[1][0][5][10].peak, 9)
 
 
+class ExactSeeds(unittest.TestCase):
+    def test_y_is_the_seed(self):
+        import gen_cases
+
+        self.assertEqual(len(gen_cases.EXACT_MANTISSAS), 31)
+        for mantissa in gen_cases.EXACT_MANTISSAS:
+            seed = model.RSQRT_SEEDS[(mantissa >> 10) - 16]
+            self.assertEqual(model.normalize(mantissa << 20), (0, seed))
+            self.assertEqual(model.normalize(mantissa << 4), (8, seed))
+
+    def test_fitted_kernels(self):
+        import gen_cases
+
+        rng = np.random.RandomState(5)
+        track = rng.randint(-3000, 3001, size=(model.LINES, model.SAMPLES)).astype(np.int64)
+        fitted = gen_cases.exact_track(track, rng)
+        energies = [int(fitted[line, 16 * k:16 * k + 32] @ fitted[line, 16 * k:16 * k + 32])
+                    for line in range(model.LINES) for k in range(model.KERNELS - 1)]
+        exact = sum(gen_cases.exact_mantissa(energy) for energy in energies)
+        self.assertGreater(exact, 0.95 * len(energies))
+
+    def test_check_rejects_unfitted_frames(self):
+        import gen_cases
+
+        frames, tags = gen_cases.exact_seed(fit=False)
+        tracking, tables = gen_cases.run(frames, tags)
+        _, failures = gen_cases.check_exact_seed(frames, tracking, tables)
+        self.assertEqual(failures, ["exact seeds in tracking frame 0", "exact seeds in tracking frame 1"])
+
+
 class PeakAndTies(unittest.TestCase):
     def test_largest_wins(self):
         rho = [0] * 12

@@ -31,14 +31,6 @@ gds = "$engine/6_final.gds"
 lib = { slow = "$engine/ste_engine_slow.lib", typical = "$engine/ste_engine_typ.lib", fast = "$engine/ste_engine_fast.lib" }
 
 # in shift the functional ports keep their functional delays against the slower clocks
-# the link counts from the clk pin in every mode
-[[timing.port]]
-name = ["bf_*"]
-modes = ["shift"]
-input_ns = [0.0, 5.65]
-output_ns = [0.0, 5.65]
-against = "pin"
-
 [[timing.port]]
 name = "res_*"
 modes = ["shift"]

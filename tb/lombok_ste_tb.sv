@@ -39,6 +39,7 @@ module lombok_ste_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HELD = 2;
+  localparam int READY_CADENCE = 3;
 
   localparam real HCLK_HALF_NS = 10.0;
   localparam int CONTROL_LATENCY_LIMIT = 24;
@@ -334,6 +335,7 @@ module lombok_ste_tb;
   // results
 
   int ready_mode = READY_ALWAYS;
+  int ready_cadence_wait = 0;
   int ready_hold_left = 0;
   logic ready_hold_value = 1'b1;
   logic result_offered = 1'b0;
@@ -397,6 +399,18 @@ module lombok_ste_tb;
     int draw;
     if (ready_mode == READY_ALWAYS) return 1'b1;
     if (ready_mode == READY_HELD) return 1'b0;
+
+    // one word every 17 to 24 cycles, a cycle slower every 64 words, against one every 16 cycles
+    // from the engines at 3 lanes, so the sum path keeps backing up into the engines at new phases
+    if (ready_mode == READY_CADENCE) begin
+      if (ready_cadence_wait > 0) begin
+        ready_cadence_wait--;
+        return 1'b0;
+      end
+      ready_cadence_wait = 16 + int'((words_total / 64) % 8);
+      return 1'b1;
+    end
+
     if (ready_hold_left > 0) begin
       ready_hold_left--;
       return ready_hold_value;
@@ -809,6 +823,7 @@ module lombok_ste_tb;
   endtask
 
   task automatic run_stalls();
+    logic [31:0] status;
     load_case("short");
     reset_block();
     check_id();
@@ -818,6 +833,18 @@ module lombok_ste_tb;
     ready_mode = READY_RANDOM;
     stream_case();
     check_case_complete("stalls");
+    $display("link stalled %0d cycles, longest %0d", link_stalls, link_stall_longest);
+
+    // exact seeds under a slow result stream
+    register_write(ADDR_CTRL, 32'h0);
+    wait_core_state(IN_IDLE, "disable", status);
+    load_case("exact_seed");
+    enable_core();
+    clear_results();
+    result_mode = MODE_FORBID;
+    ready_mode = READY_CADENCE;
+    stream_case();
+    check_case_complete("exact seeds at a slow result stream");
     $display("link stalled %0d cycles, longest %0d", link_stalls, link_stall_longest);
   endtask
 

@@ -68,7 +68,8 @@
       "+test=fabric_reset",
       "+test=tags",
       "+test=hold_results",
-      "+test=registers"
+      "+test=registers",
+      "+test=sum_path"
     ],
     "instance": "dut.u_engine0"
   },

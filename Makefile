@@ -23,7 +23,7 @@ help:
 	@echo "engine-abstract           ste_engine: abstract LEF and Liberty per corner from the routed database"
 	@echo "engine-clock-tree         ste_engine: clock tree and post-tree repair"
 	@echo "engine-route-global       ste_engine: global route, repair and antennas"
-	@echo "engine-route-detail       ste_engine: detailed route and filler"
+	@echo "engine-route-detail       ste_engine: detailed route"
 	@echo "engine-final              ste_engine: metal fill, extraction and GDS"
 	@echo "top-synthesis             lombok_ste: synthesis, engines as black boxes"
 	@echo "top-floorplan             lombok_ste: floorplan on the engine's abstract"
@@ -31,7 +31,8 @@ help:
 	@echo "top-place-detail          lombok_ste: resizing and detailed placement"
 	@echo "top-clock-tree            lombok_ste: clock trees, the link's early branch, post-tree repair"
 	@echo "top-route-global          lombok_ste: engine pin diodes, global route, repair and antennas"
-	@echo "top-route-detail          lombok_ste: detailed route and filler"
+	@echo "top-route-detail          lombok_ste: detailed route"
+	@echo "top-route-repair          lombok_ste: repairs on the routed parasitics, incremental route, filler"
 	@echo "top-final                 lombok_ste: metal fill, extraction and GDS"
 	@echo "early                     signoff --early on both levels' placed databases"
 	@echo "early-top-synthesis       signoff --early on the top's synthesized netlist"
@@ -81,7 +82,7 @@ engine-final: platform
 	$(STAGE) ste_engine final
 
 # top
-.PHONY: top-synthesis top-floorplan top-place-global top-place-detail top-clock-tree top-route-global top-route-detail top-final
+.PHONY: top-synthesis top-floorplan top-place-global top-place-detail top-clock-tree top-route-global top-route-detail top-route-repair top-final
 top-synthesis: platform
 	$(STAGE) lombok_ste synthesis
 
@@ -102,6 +103,9 @@ top-route-global: platform engine-abstract
 
 top-route-detail: platform engine-abstract
 	$(STAGE) lombok_ste detail_route
+
+top-route-repair: platform engine-abstract
+	$(STAGE) lombok_ste route_repair
 
 top-final: platform engine-abstract
 	$(STAGE) lombok_ste final

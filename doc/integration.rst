@@ -140,8 +140,8 @@ position, one on each layer.
 The engine's 282 signal pins lie on its south edge between the two southern
 banks, alternating between Metal2 and Metal4, in the order ``in_``, ``ctl_``,
 the clock, reset and scan ports, ``ctr_`` and ``sum_``. In the engine's
-current abstract (1550.88 by 1107.54 um) they run from x = 505.34 to
-1044.86 um. The ports and their timing are specified in the interface,
+abstract (1535.04 by 1096.20 um) they run from x = 497.76 to
+1037.28 um. The ports and their timing are specified in the interface,
 sections Top-level ports and Engine ports.
 
 Clocks

@@ -127,7 +127,12 @@ Engine place 2 is the same floorplan and flow as engine place 1 with the RTL
 fix of that record; its worst endpoint is the store's write control
 (``u_store/u_bank1/write_q``, 0.00 ns), and the hold misses are the SRAM data
 inputs against the macro's 0.81 ns hold time, which the clock-tree stage
-repairs. Its layout picture is ``ste_engine_place.png``, and the top's after
-placement 2 is ``lombok_ste_place.png``. The top's overflow figure counts the
-tiles over the engines, where only TopMetal1 is free for the top's wires, and
-has not been read against a global route.
+repairs. The top's placement overflow figures count the tiles over the
+engines, where only TopMetal1 is free for the top's wires; global routes read
+no overflow (top place 4).
+
+The layout pictures are ``ste_engine_route.png`` (engine route 2) and
+``lombok_ste_route.png`` (top route 2), drawn by ``scripts/layout_picture.py``
+(``make pictures``) without text, with macro and engine outlines and cells
+coloured by unit. The pictures of the placements, whose pin labels and grid
+hid the cells, are no longer kept.

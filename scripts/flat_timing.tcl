@@ -125,7 +125,16 @@ proc flat_timing {} {
   foreach name [split [string trim $drivers] \n] {
     set pin [get_pins -quiet [string trim $name]]
     if {![llength $pin]} {
-      fail "$mode $corner: parasitic annotation names an unknown pin $name"
+      # an input port that drives nothing, such as an unread bit of the register port, has no load to annotate
+      set port [get_ports -quiet [string trim $name]]
+      if {![llength $port]} {
+        fail "$mode $corner: parasitic annotation names an unknown pin $name"
+      }
+      if {![llength [get_nets -quiet -of_objects $port]]} {
+        continue
+      }
+      incr unannotated
+      continue
     }
     set net [$pin net]
     if {$net eq "NULL"} {

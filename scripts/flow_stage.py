@@ -28,7 +28,9 @@ STAGES = {
          ["3_place.odb", "3_place.sdc"]),
         ("clock_tree", ["cts"], ["do-cts"], ["4_cts.odb"]),
         ("global_route", ["grt"], ["do-5_1_grt"], ["5_1_grt.odb"]),
-        ("detail_route", ["route"], ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+        ("detail_route", ["route"], ["do-5_2_route"], ["5_2_route.odb"]),
+        # the routed layout's repair, where a level has one, runs before the filler cells
+        ("route_repair", ["route", "fillcell"], ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
          ["5_route.odb", "5_route.sdc"]),
         ("final", ["final"], ["do-finish", "do-gds"], ["6_final.odb", "6_final.gds", "6_final.v", "6_final.spef"]),
         # each corner's timing view in a session of its own, so that no view takes another corner's delays
@@ -44,7 +46,9 @@ STAGES = {
          ["3_place.odb", "3_place.sdc"]),
         ("clock_tree", ["cts"], ["do-cts"], ["4_cts.odb"]),
         ("global_route", ["grt"], ["do-5_1_grt"], ["5_1_grt.odb"]),
-        ("detail_route", ["route"], ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+        ("detail_route", ["route"], ["do-5_2_route"], ["5_2_route.odb"]),
+        # the routed layout's repair, where a level has one, runs before the filler cells
+        ("route_repair", ["route", "fillcell"], ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
          ["5_route.odb", "5_route.sdc"]),
         ("final", ["final"], ["do-finish", "do-gds"], ["6_final.odb", "6_final.gds", "6_final.v", "6_final.spef"]),
     ],
@@ -60,6 +64,7 @@ OWN_VARIABLES = {
     "STE_SDC_FILE": "cts",
     "STE_ABSTRACT_TCL": "generate_abstract",
     "STE_VIEW_SDC": "generate_abstract",
+    "PRE_FILLCELL_TCL": "fillcell",
 }
 
 # written by the floorplan generator from inputs that are hashed already, or bookkeeping of make. ISSUE_VARIABLES

@@ -53,5 +53,6 @@ export HOLD_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# routing
+# routing, and repairs on the routed parasitics before the filler cells
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lombok_ste/antennas.tcl
+export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/lombok_ste/eco.tcl

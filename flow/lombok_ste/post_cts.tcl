@@ -165,48 +165,6 @@ foreach net [$block getNets] {
   }
 }
 
-# a leaf buffer of the tree can stand far from its registers (350 um at a normalizer leaf, 193 ps of clock slew in
-# top route 2), so one whose registers lie over 100 um away moves to their centre
-set moved 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[string match "sg13g2_buf*" [$master getName]] || [$master isBlock]} {
-      set sinks 0
-      break
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr sinks
-  }
-  if {!$sinks} {
-    continue
-  }
-  set buffer [$driver getInst]
-  lassign [$buffer getLocation] x y
-  set centre_x [expr {$sum_x / $sinks}]
-  set centre_y [expr {$sum_y / $sinks}]
-  if {abs($centre_x - $x) + abs($centre_y - $y) > 100000} {
-    $buffer setLocation $centre_x $centre_y
-    incr moved
-  }
-}
-puts "clock leaves: $moved leaf buffers moved to their registers"
-
 global_connect
 detailed_placement
 

@@ -130,7 +130,8 @@ proc flat_timing {} {
       if {![llength $port]} {
         fail "$mode $corner: parasitic annotation names an unknown pin $name"
       }
-      if {![llength [get_nets -quiet -of_objects $port]]} {
+      set port_net [get_nets -quiet [string trim $name]]
+      if {![llength $port_net] || ![llength [get_pins -quiet -of_objects $port_net -filter "direction == input"]]} {
         continue
       }
       incr unannotated

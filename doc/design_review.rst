@@ -72,7 +72,8 @@ bench check executes.
      - low
      - Test ports and ``rst_n`` are buffered only at the engine boundary. The
        engine synchronizes ``rst_n`` itself.
-     - scan shift simulation through every chain (not yet run)
+     - scan shift simulation through every chain (``scan-shift-top`` passes
+       on all 20 chains of top route 3)
    * - R7
      - Metal1 rails and TopMetal2 straps are both horizontal, so a TopMetal2
        grid alone meets one rail in ten, and the table's supply pins are
@@ -80,7 +81,7 @@ bench check executes.
      - low
      - TopMetal1 straps over the spine and Metal5 straps across the table, both
        joined to the TopMetal2 grid.
-     - signoff grid and ir at the top (not yet run)
+     - signoff grid and ir at the top (both pass on top route 3, 0.16% drop)
    * - R8
      - 88 register-port, clock and reset pins enter through a channel of at most
        40 um, and Metal2 alone gives 83 positions.
@@ -179,8 +180,9 @@ bench check executes.
      - ``workload`` (``estimate_interval`` at 192/N over two tracking frames of
        32 lines with ``bf_valid`` high), ``sum_path`` (a disable while all four
        engines hold a partial kernel at the top, as the probe of T2 confirms,
-       then a new ensemble checked against the model). Top placement and the cell counts by unit are not
-       yet run on the merge.
+       then a new ensemble checked against the model), top placement 4 (+1.45 ns
+       against the -0.43 ns target, no global-route overflow) and its cell
+       counts by unit (47,628 to 35,984 at the top).
    * - T2
      - At 3 lanes with the engines in phase, the first beats of engines 0 and 1
        reach the single normalizer pipe two cycles apart. An ``Et`` reciprocal
@@ -206,7 +208,8 @@ bench check executes.
      - medium
      - Each merge level is a two-entry stage with a registered ready.
      - ``hold_results`` (the stall from the result port reaches ``bf_ready``, and
-       no word is lost). Top placement timing is not yet run on the merge.
+       no word is lost), top placement 4 (+1.45 ns; the worst path is in the
+       fit's divide).
    * - T4
      - The plan's top size had no margin. 44,175 cells at trial, less one
        normalizer pipe (about 6,800) and the queues (about 5,000), plus merge
@@ -215,8 +218,8 @@ bench check executes.
      - medium
      - The planned top size is about 34,000 cells, to be replaced by the figure
        of a synthesis of the changed RTL.
-     - size check at the top and cell counts by unit in the run record (not yet
-       run on the merge)
+     - size check at the top (35,979 cells in synthesis, 34,037 logic, top
+       route 3 sign-off) and cell counts by unit in ``runs/top_place_4.rst``
    * - T5
      - One engine's ``rho`` at positions 0 to 5 is 0.50, 0.10, 0.10, 0.30, 0.90,
        0.40. Position 4 becomes the peak in the beat after ``rho(3)`` arrived, and

@@ -112,6 +112,56 @@ global route. DRC is not counted before routing.
      - 42.1% placement estimate, 0 global route
      - not run
      - die 8.37 mm2
+   * - engine sign-off (in `engine route 1 <engine_route_1.rst>`_)
+     - d2b426c
+     - engine
+     - SIGNOFF PASS on engine route 2
+     - +0.239
+     - 0.00
+     - +0.042 (fast)
+     - 0 (global route)
+     - 0
+     - die 1.683 mm2, 39.1 mW
+   * - `top route 1 <top_route_1.rst>`_
+     - 053bd8c
+     - top
+     - GDS, sign-off without DRC
+     - -0.345
+     - not read
+     - shift output -1.770
+     - 0 (global route)
+     - not run
+     - die 8.37 mm2
+   * - top route 2 (in `top route 1 <top_route_1.rst>`_)
+     - 5cf1f95
+     - top
+     - GDS, full sign-off
+     - -0.367
+     - -0.86
+     - -0.009 (fast)
+     - 0 (global route)
+     - 0 (DRC clean)
+     - die 8.37 mm2
+   * - top route 3 (in `top route 1 <top_route_1.rst>`_)
+     - c7a0459
+     - top
+     - repair on routed parasitics, GDS, sign-off without DRC
+     - -0.426
+     - -0.96
+     - shift output -1.858
+     - 0 (global route)
+     - not run
+     - die 8.37 mm2, 188.4 mW with the engines
+   * - `make signoff 1 <make_signoff_1.rst>`_
+     - d2b426c
+     - both
+     - engine to sign-off; top stopped in detailed routing
+     - engine +0.239
+     - 0.00
+     - engine +0.042
+     - 0
+     - engine 0
+     - engine as in engine route 2
    * - `mutants <mutants.rst>`_
      - 0f7fdce
      - top

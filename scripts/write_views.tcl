@@ -39,8 +39,12 @@ read_spef $spef
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated 0
 set bare {}
+# drivers that are only partly annotated, as sign-off's parasitics check allows, are listed after the bare ones
 foreach line [split $annotation "\n"] {
   set pin [string trim $line]
+  if {[string match "Found * partially unannotated drivers*" $pin]} {
+    break
+  }
   if {$pin eq "" || [string match "Found*" $pin]} {
     continue
   }

@@ -5,77 +5,131 @@ elastography SoC. It compares RF lines from the beamformer, kernel by kernel,
 with a stored reference frame and reports for every 32-sample kernel an axial
 displacement in 1/64 sample and a peak normalized correlation. Four tracking
 engines (`ste_engine`, hardened once and placed four times) form the lag sums,
-and a shared unit in the top (`lombok_ste`) normalizes them, refines the peak and
-keeps the previous estimate of every kernel in a prior table. The block is built
-in IHP SG13G2 for 115 MHz on the memory release without the 512x64 SRAM, with
-17 SRAM macros: four RM_IHPSG13_1P_512x32 in each engine and one
-RM_IHPSG13_1P_256x32 at the top.
+and a shared unit in the top (`lombok_ste`) merges their streams beat by beat,
+normalizes them, refines the peak and keeps the previous estimate of every
+kernel in a prior table. The block is built in IHP SG13G2 for 115 MHz on the
+memory release without the 512x64 SRAM, with 17 SRAM macros: four
+RM_IHPSG13_1P_512x32 in each engine and one RM_IHPSG13_1P_256x32 at the top.
 
-![engine after detailed placement](runs/ste_engine_place.png)
+![top after routing](runs/lombok_ste_route.png)
 
-The engine after detailed placement (run engine place 2): the four store
-macros in the corners, pins facing the central band, signal pins on the south
-edge. The top after detailed placement is in `runs/lombok_ste_place.png`.
+The routed top (top run 4): the four engines in two rows with their pins
+toward the spine, which holds the link ingress at the west edge, the column
+merges under each column's pins, the normalizer, the prior table in the
+middle, the peak and fit unit and the result egress at the east edge. Cells
+are coloured by unit; `runs/ste_engine_route.png` is the engine.
 
-The design is **not signed off**. It has been taken through detailed
-placement at both levels; clock trees, routing, GDS and the whole `signoff run`
-have not been run yet.
+The design is **not signed off**. The engine (`ste_engine`) gives
+`SIGNOFF PASS` from `signoff run` in full (commit 8f9af74 records its figures
+in `runs/signoff.csv`). The top (`lombok_ste`) is routed to GDS and passes most
+checks, with the misses listed in `signoff/pending` and below. Figures come
+from the runs named in the table; `runs/runs.rst` gives each run's commit.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits that `runs/runs.rst` gives for
-each run. `runs/` has the records.
+Each figure names the run that gave it; `runs/runs.rst` gives the run's
+commit and `runs/` its record. The engine's sign-off figures are in
+`runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| estimate cadence | `estimate_interval * lanes` at most 192 | 64 x 3 = 192 | signoff bench, `test=workload` |
-| lanes | 3, 4 or 6, nearest 18,000 cells an engine | 3 | trial synthesis |
-| engine size | about 18,000 cells (planned) | 40,536 cells without buffers | engine synthesis |
-| top size | about 15,000 cells of its own | 44,175 cells without buffers, engines and the table aside | top synthesis |
-| engine setup at slow_1p08V_125C, 5% OCV, 0.26 ns | within 5% of 8.695 ns after placement (-0.43 ns) | worst slack 0.00 ns, TNS 0 | engine place 2 |
-| top setup, same conditions | within 5% after placement | -2.43 ns, TNS -92.41 ns | top place 2 |
-| engine outline | rectangle 1.4 to 1 at 52% starting utilization | 1,535.04 x 1,096.20 um (1.40), sized at 52%, 58% after scan replacement | engine floorplan |
-| top outline | rectangles, channels of at most 40 um | 3,161.76 x 2,831.22 um, channels 39.84 um | top floorplan |
-| RTL coverage | 90% of lines and branches | 100% lines, 99.81% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants |
-| hold, link and result budgets, slew, IR drop, DRC, LVS | as the limits give | not measured | none yet |
+| estimate cadence | `estimate_interval * lanes` at most 192 | 64 x 3 = 192 | bench `workload`, both sign-off runs |
+| engine size | 41,000 cells planned, at most 1.5 times in synthesis | 42,805 (40,475 logic) | engine sign-off (engine route 2) |
+| top size | 34,000 cells planned | 35,979 (34,037 logic) | top sign-off (top route 3) |
+| engine outline | 1.4 to 1, at most 1.7 mm2, 52% starting utilization | 1,535.04 x 1,096.20 um (1.400), 1.683 mm2, 51.96% | engine sign-off, `check-targets` |
+| top channels | at most 40 um | 39.84 um | top floorplan, `check-targets` |
+| top setup at placement | within 5% of 8.695 ns (-0.43 ns) | +1.45 ns | top place 4 |
+| engine setup, hold | slow 5% OCV 0.26 ns; hold slow and fast | +0.239 ns, +0.042 ns (fast) | engine sign-off |
+| top setup | as above | -0.426 ns, 5 endpoints | top route 3 sign-off |
+| top hold | as above | func passes; shift output hold on `bf_ready` -1.858 ns | top route 3 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | engine clean; top 33 slew and 6 capacitance misses | sign-off runs |
+| clock slew and port skew | 150 ps at typical; port registers within 2% or 300 ps | engine pass (port skew 0.117 ns); top pass | sign-off runs |
+| link inside the block | 3.05 ns from the `clk` pin | worst 1.650 ns of 2.785 ns (3.05 ns less the uncertainty); 48 port flip-flops at 0.469 to 0.493 ns of insertion | `check-targets` on top route 3 |
+| static IR drop | 1.5% each level, 3% in sum | engine 0.23%; top 0.16%; sum 0.39% | sign-off runs, `check-targets` |
+| power, workload | none set | engine 39.1 mW; top 188.4 mW with the four engines at their own runs' figure, 32.0 mW of its own (clock tree 15.4 mW) | sign-off power (typical, estimates for the SRAMs) |
+| DRC, LVS | kit decks, no waiver | engine clean; top LVS clean on top routes 2 and 3, DRC clean on top route 2 (not run on route 3) | sign-off runs |
+| coverage | 90% of lines and branches | 100% lines, 99.8% branches | top sign-off |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; engine 30 of 30 and 18 of 20 | `runs/mutants.rst` |
+| scan shift | every chain | engine 4 chains, top 20 chains with the engines inside, pass | `scan-shift-engine` (engine route 2), `scan-shift-top` (top route 3) |
+| flat timing | setup and hold across the hierarchy | func slow setup -0.037 ns, func fast hold +0.010 ns; fails on 61 nets across engine pins with partial parasitics, and on the shift hold of `bf_ready` | `flat-timing` on top route 3 |
+| four-state simulation | no unknown control output after reset | pass | `fourstate` (CI) |
+
 
 ## Status
 
 Closed:
 
-- Specification, interface and review table in `doc/`, with the review
-  findings and the second review's cases covered by named bench runs.
-- Bit-exact model, generated cases, and the RTL of both levels at full size.
-- The testbench passes all eleven runs under `signoff run --only
-  lock,design,bench` at both levels; coverage and mutants pass at the top.
-- Placement of the engine within its timing target, detailed placement of
-  the top on the designed floorplan, and `signoff run --early` on the placed
-  engine and on the top's global placement.
+- The sum path rework (beat-by-beat merge, per-engine context in the
+  normalizer and peak unit) with its review rows T1 to T5, bench runs and
+  probe; the top places at +1.45 ns against the -0.43 ns target, and its
+  global route has no overflow (top place 4).
+- The engine, signed off: `SIGNOFF PASS` from `signoff run` in full, every
+  mode and corner, DRC and LVS clean (engine route 2, figures in
+  `runs/signoff.csv`). A clean checkout rebuilt it with the same figures in
+  `make signoff`.
+- The top routed to GDS with both clock trees, the link's early branch,
+  antenna diodes at the engines' pins and repairs on the routed parasitics;
+  LVS, gate-level simulation, equivalence, crossings, structure, routing,
+  antennas, grid, IR drop, power, clocks and the RTL comparison pass (top
+  routes 2 and 3).
+- The project's own checks, each with its failing case: scan shift through
+  all 20 chains with the engines inside, the four-state simulation, flat
+  timing, the targets the command does not measure (all pass on top route 3),
+  the sum path probe, the floorplan check, and the hand-off views with their
+  read-back check.
+- RTL freeze, coverage in CI, the macro table and the integration notes.
 
-Open:
+Open (each in `signoff/pending` with its figure and cause):
 
-- The top's placed timing: -2.43 ns after detailed placement, against the
-  target of -0.43 ns. The worst paths run from the link ingress's state
-  through the core control's command decode to the status counters, then the
-  arbiter's header FIFO and the divide's operand register
-  (`runs/top_place_1.rst`, top place 2). A first round of RTL fixes took it
-  from -5.06 ns; a second round (top place 3, commit 6bcf7c5) removed those
-  control paths but left -4.01 ns on the arbiter's output multiplexer.
+- Top setup -0.426 ns on five endpoints and 33 slew and 6 capacitance misses
+  on long spine and register-port nets (top route 3, `runs/top_route_1.rst`).
+- The shift-mode output hold on `bf_ready` (-1.858 ns): the link's port
+  flip-flops take the early branch that the func budget counts from the pin,
+  and the locked limits give no pin budget for shift mode, so the project's
+  shift budget counts from the mean arrival. This is a gap in the locked
+  limits, listed as pending.
+- The top's DRC on top route 3 (clean on top route 2), and a record of
+  top route 3's figures in `runs/signoff.csv`, which holds top route 2's.
+- `make signoff` has run once from a clean checkout: the engine rebuilt and
+  signed off with the same figures, but the top's flow in that run was
+  stopped by mistake, so its top steps and the checks after them did not run
+  (`runs/make_signoff_1.rst`).
+- Flat timing fails on partly annotated nets across the engines' pins and
+  on the shift hold above.
+- Release 1.0 is not tagged: no `make signoff` run has yet passed through the
+  top on one commit.
 
-- Clock trees, routing, GDS and the whole sign-off run at both levels. No
-  timing figure here has parasitics from a routed layout.
-- Size: the engine is 2.3 times and the top's own logic more than twice the
-  planned cell count. The lanes' Booth multipliers and the sum arbiter's
-  whole-kernel buffers are the cause (`runs/trial_synthesis.rst`).
-- The specification's planned sizes in the locked limits (36,000 cells for an
-  engine and 30,000 for the top) are twice the requirements' estimates of
-  18,000 and 15,000, so the size check holds the design to a looser bar than
-  the estimates. They are listed here and stay as locked.
-- Three mutants survive (28 of 30); each is argued unobservable at the ports in
-  functional mode in `runs/mutants.rst`.
-- The scan shift simulation, flat timing across the hierarchy and the checks
-  of skew at the link's port flip-flops are not written yet.
+## RTL freeze
+
+The RTL is frozen at commit 053bd8c. The first full pass of both levels asked
+for one RTL change after the sum path rework (the merge's fairness assertion
+is judged only out of reset, because gate-level runs start from random
+flip-flops). A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit. Coverage is part of CI.
+
+## Sign-off and the project's own checks
+
+The machine's `signoff` command is the project's sign-off, configured in
+`signoff/` for the partition and the top, with the specification's limits in
+`signoff/*.limits.toml`. Only `SIGNOFF PASS` counts as signed off. Items that
+still fail are listed in `signoff/pending` with their figure and cause.
+
+The project's own scripts cover what the command does not check. Each is seen
+to fail on a bad input kept under `tests/cases/`.
+
+| check | script | make targets |
+|---|---|---|
+| scan shift through every chain, engines inside the top | `scripts/scan_shift.py` | `scan-shift-engine`, `scan-shift-top`, `scan-shift-failure` |
+| four-state simulation after reset (Icarus) | `scripts/fourstate.sh` | `fourstate`, `fourstate-failure` |
+| flat timing across the hierarchy, both modes, slow and fast | `scripts/flat_timing.tcl` | `flat-timing`, `flat-timing-failure` |
+| engine starting utilization, channel widths, the link's port flip-flops against 3.05 ns inside, IR drop of both levels against 3% | `scripts/check_targets.py` | `check-targets`, `check-targets-failure` |
+| the review's sum path cases reached by the bench | `scripts/probe_sum_path.sh` | `probe-sum-path`, `probe-sum-path-failure` |
+| floorplan and scan targets after placement | `scripts/check_floorplan.py` | `check-floorplan`, `check-floorplan-failure` |
+| hand-off views read back by their consumers | `scripts/check_views.py` | `views`, `check-views`, `check-views-failure` |
+
+`make signoff` (`scripts/signoff_all.sh`) rebuilds both levels from a clean
+checkout to GDS, runs `signoff run` in full at each level and then every own
+check, and prints a summary in `build/signoff_all/summary.txt`.
 
 ## Layout of the repository
 
@@ -84,21 +138,21 @@ Open:
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, the case generator and the cadence model |
-| `tests/cases/` | stimulus and expected results written by `model/gen_cases.py`, and a bad floorplan |
-| `tests/fourstate/` | the four-state simulation |
+| `tests/cases/` | generated stimulus and expected results, and the bad inputs of the own checks |
+| `tests/probes/`, `tests/fourstate/`, `tests/models/` | the sum path probe, the four-state bench, the clock gate's model |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | OpenROAD-flow-scripts configurations and hooks for each level |
-| `scripts/` | platform copy, floorplan generator, stage runner and project checks |
-| `signoff/` | sign-off configurations and the specification's limits |
-| `doc/` | specification, interface and design review |
+| `scripts/` | platform copy, floorplan generator, stage runner, own checks and reports |
+| `signoff/` | sign-off configurations, limits and pending items |
+| `doc/` | specification, interface, design review, integration notes and macro table |
 | `runs/` | the table of runs, run records and layout pictures |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
-OpenROAD-flow-scripts with OpenROAD, Yosys (with `read_slang`), Verilator,
-Icarus Verilog, KLayout and Python 3 with PyYAML, with the IHP SG13G2 kit under
-`$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+OpenROAD-flow-scripts with OpenROAD and OpenSTA, Yosys (with `read_slang`),
+Verilator, Icarus Verilog, KLayout and Python 3 with PyYAML, with the IHP
+SG13G2 kit under `$PDK_ROOT`.
 
 `build/` holds everything that is built. Make it a link to a large disk before
 the first run if the checkout is small.
@@ -113,15 +167,14 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design,bench` at the engine, the four-state simulation and its
 failing case, the engine's flow through global placement with its flow checks,
 `signoff run --early` on the placed engine and on the top's synthesized
-netlist, and the floorplan check with its failing case. It takes about 40
-minutes on 15 cores.
+netlist, and the floorplan check with its failing case.
 
 ## Build
 
-    make engine-place-detail     # engine: synthesis, floorplan, placement
-    make top-place-detail        # top on the engine's early abstract
-    make early                   # signoff --early on both placed levels
-    make check-floorplan-detail  # floorplan and scan targets on both levels
+    make engine-abstract         # engine to GDS and its abstract and timing views
+    make top-final               # top to GDS on the engine's views
+    make signoff                 # both levels from scratch, sign-off and own checks
+    make views check-views       # hand-off views and their read-back check
 
 Each stage saves its database under `build/flow/` and is run again only when
-the content of its inputs changes. `make help` lists every target.
+the content of its inputs changes. `make help` lists the flow targets.

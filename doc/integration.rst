@@ -331,6 +331,16 @@ or has a fault. It checks the following.
 GDS with a stretch of overwritten records) and requires the check to reject
 each with its own complaint.
 
+Runs on the views of engine route 2 and top route 3: the engine's views were
+built and passed ``make check-views``, and each damaged copy of them was
+rejected by ``make check-views-failure``. The top's views stop in ``make
+views`` at the slow corner, where the writer's own extraction leaves the
+output net of one clock gate that the routed-parasitics repair cloned
+(``clone_1_u_link_ingress/g_port[3].u_port_gate``) without parasitics, while
+sign-off's extraction annotates every loaded net of the same layout. The top's
+views are therefore not delivered yet. Static IR drop measured by sign-off is
+0.23% in the engine and 0.16% at the top, 0.39% together.
+
 This section lists the checks, not their results. The check does not compare
 the LEF's pin shapes with the GDS, the Liberty's delays with a flat timing run
 of the layout, or the netlist and SPEF with the layout. DRC, LVS, antenna, timing and IR-drop figures belong to the sign-off

@@ -75,8 +75,8 @@ Closed:
 - The project's own checks, each with its failing case: scan shift through
   all 20 chains with the engines inside, the four-state simulation, flat
   timing, the targets the command does not measure (all pass on top route 3),
-  the sum path probe, the floorplan check, and the hand-off views with their
-  read-back check.
+  the sum path probe, the floorplan check, and the engine's hand-off views
+  with their read-back check.
 - RTL freeze, coverage in CI, the macro table and the integration notes.
 
 Open (each in `signoff/pending` with its figure and cause):
@@ -96,6 +96,10 @@ Open (each in `signoff/pending` with its figure and cause):
   (`runs/make_signoff_1.rst`).
 - Flat timing fails on partly annotated nets across the engines' pins and
   on the shift hold above.
+- The top's hand-off views: `make views` stops at the slow corner on a clock
+  gate that the routed-parasitics repair cloned, whose output net the view
+  writer's extraction leaves bare (sign-off's annotates it). The repair should
+  not clone clock gates.
 - Release 1.0 is not tagged: no `make signoff` run has yet passed through the
   top on one commit.
 

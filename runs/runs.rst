@@ -182,7 +182,7 @@ engines, where only TopMetal1 is free for the top's wires; global routes read
 no overflow (top place 4).
 
 The layout pictures are ``ste_engine_route.png`` (engine route 2) and
-``lombok_ste_route.png`` (top route 2), drawn by ``scripts/layout_picture.py``
+``lombok_ste_route.png`` (top route 3), drawn by ``scripts/layout_picture.py``
 (``make pictures``) without text, with macro and engine outlines and cells
 coloured by unit. The pictures of the placements, whose pin labels and grid
 hid the cells, are no longer kept.

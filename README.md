@@ -13,7 +13,7 @@ RM_IHPSG13_1P_512x32 in each engine and one RM_IHPSG13_1P_256x32 at the top.
 
 ![top after routing](runs/lombok_ste_route.png)
 
-The routed top (top run 4): the four engines in two rows with their pins
+The routed top (top route 3): the four engines in two rows with their pins
 toward the spine, which holds the link ingress at the west edge, the column
 merges under each column's pins, the normalizer, the prior table in the
 middle, the peak and fit unit and the result egress at the east edge. Cells
@@ -90,10 +90,10 @@ Open (each in `signoff/pending` with its figure and cause):
   limits, listed as pending.
 - The top's DRC on top route 3 (clean on top route 2), and a record of
   top route 3's figures in `runs/signoff.csv`, which holds top route 2's.
-- `make signoff` has run once from a clean checkout: the engine rebuilt and
-  signed off with the same figures, but the top's flow in that run was
-  stopped by mistake, so its top steps and the checks after them did not run
-  (`runs/make_signoff_1.rst`).
+- `make signoff` has run once from a clean checkout: both levels rebuilt with
+  the same figures as the working build, but a kill aimed at another run
+  stopped the top's flow before its GDS, so the top's DRC, LVS and views did
+  not run there (`runs/make_signoff_1.rst`).
 - Flat timing fails on partly annotated nets across the engines' pins and
   on the shift hold above.
 - The top's hand-off views: `make views` stops at the slow corner on a clock

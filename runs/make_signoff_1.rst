@@ -42,8 +42,18 @@ Results:
      - pass, and fails without a reset as it must
    * - sum path probe
      - PROBE PASS
-   * - sum path probe failing case, flat timing, targets, views
-     - SUMMARY_PLACEHOLDER
+   * - sum path probe failing case
+     - rejected, as it must be
+   * - flat timing and its failing case
+     - fail: at d2b426c the script stopped on the unread input port
+       ``hsize[2]`` (fixed in 020df9d; on top route 3 in the main build the
+       check runs and its failing case is rejected with setup -4.127 ns)
+   * - targets (utilization, channels, link, IR drop)
+     - pass
+   * - views, check-views
+     - fail: the top has no GDS; the damaged views are rejected
+   * - verdict
+     - ``MAKE SIGNOFF: not signed off``
 
 The run shows that a clean checkout rebuilds both levels with the same
 figures as the working build at the same thread count, and that the engine's

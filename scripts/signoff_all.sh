@@ -4,9 +4,13 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log=build/signoff_all
-mkdir -p "$log"
-summary=()
-failed=0
+results=$log/results
+rm -rf "$results"
+mkdir -p "$results" build/signoff
+
+# levels named in STE_RECORD are signed off with --record, for a commit whose flow moves their figures: their
+# record check is then not compared, and the run's runs/signoff.csv holds the new figures
+record=" ${STE_RECORD:-} "
 
 step() {
   local name=$1
@@ -14,45 +18,64 @@ step() {
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" > "$log/$name.log" 2>&1; then
-    summary+=("PASS  $name ($((SECONDS - start)) s)")
+    echo "PASS  $name ($((SECONDS - start)) s)" > "$results/$name"
   else
-    summary+=("FAIL  $name ($((SECONDS - start)) s), see $log/$name.log")
-    failed=1
+    echo "FAIL  $name ($((SECONDS - start)) s), see $log/$name.log" > "$results/$name"
   fi
   tail -n 1 "$log/$name.log"
 }
 
-verdict() {
-  local name=$1
+signoff_level() {
+  local level=$1
+  local flags=()
+  if [[ $record == *" $level "* ]]; then
+    flags+=(--record)
+  fi
+  signoff run "signoff/$level.toml" -j 8 "${flags[@]}" --out "build/signoff/$level" > "build/signoff/$level.log" 2>&1
   local line
-  line=$(tail -n 1 "build/signoff/$name.log" 2>/dev/null)
-  case "$line" in
-    "SIGNOFF PASS"*) summary+=("PASS  $name: $line") ;;
-    *) summary+=("FAIL  $name: ${line:-no verdict}"); failed=1 ;;
-  esac
+  line=$(tail -n 1 "build/signoff/$level.log")
+  echo "$line"
+  [[ $line == "SIGNOFF PASS"* ]]
 }
 
-# layout of both levels, the engine's views first
+engine_checks=(scan-shift-engine scan-shift-failure fourstate fourstate-failure probe-sum-path probe-sum-path-failure)
+top_checks=(scan-shift-top flat-timing flat-timing-failure check-targets check-targets-failure
+            views check-views check-views-failure)
+
+# the engine's layout and views first, since the top is placed on them
 step engine-flow make engine-abstract
+
+# the engine's sign-off and own checks run beside the top's flow
+(
+  step signoff-ste_engine signoff_level ste_engine
+  for target in "${engine_checks[@]}"; do
+    step "$target" make "$target"
+  done
+) &
+engine_side=$!
 step top-flow make top-final
+wait "$engine_side"
 
-# the sign-off command at each level, every check, mode and corner
-mkdir -p build/signoff
-step signoff-engine bash -c "signoff run signoff/ste_engine.toml -j 8 --out build/signoff/ste_engine > build/signoff/ste_engine.log 2>&1; true"
-verdict ste_engine
-step signoff-top bash -c "signoff run signoff/lombok_ste.toml -j 8 --out build/signoff/lombok_ste > build/signoff/lombok_ste.log 2>&1; true"
-verdict lombok_ste
-
-# the project's own checks, each with its failing case
-for target in scan-shift-engine scan-shift-top scan-shift-failure fourstate fourstate-failure \
-              probe-sum-path probe-sum-path-failure flat-timing flat-timing-failure \
-              check-targets check-targets-failure views check-views check-views-failure; do
+# the top's sign-off and own checks
+step signoff-lombok_ste signoff_level lombok_ste
+for target in "${top_checks[@]}"; do
   step "$target" make "$target"
 done
 
 echo
-printf '%s\n' "${summary[@]}" | tee "$log/summary.txt"
-if [ "$failed" -ne 0 ]; then
+failed=0
+for name in engine-flow top-flow signoff-ste_engine signoff-lombok_ste "${engine_checks[@]}" "${top_checks[@]}"; do
+  if [ -f "$results/$name" ]; then
+    cat "$results/$name"
+  else
+    echo "FAIL  $name (no result)"
+  fi
+done > "$log/summary.txt"
+for level in ste_engine lombok_ste; do
+  echo "      $level: $(tail -n 1 "build/signoff/$level.log" 2>/dev/null || echo 'no verdict')" >> "$log/summary.txt"
+done
+cat "$log/summary.txt"
+if grep -q "^FAIL" "$log/summary.txt"; then
   echo "MAKE SIGNOFF: not signed off"
   exit 1
 fi

@@ -1,10 +1,17 @@
 # cells that port buffering and repair left in a channel or over an engine move to the spine edge, since the
-# channels carry wires only and the rows end at the engines
+# channels carry wires only and the rows end at the engines. A buffer that moves out of a channel then drives the
+# channel's length of wire (about 1.1 mm to the north pins, 280 fF routed in top route 3, where a moved sg13g2_buf_1
+# broke its 300 fF limit), so buffers weaker than sg13g2_buf_4 become sg13g2_buf_4 there. Sourced before the
+# placement's repair, so that the repair sizes for the moved cells, and again before detailed placement.
 set block [ord::get_db_block]
+set channel_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set channels {}
 set core [$block getCoreArea]
 set obstacles {}
 foreach blockage [$block getBlockages] {
-  lappend obstacles [$blockage getBBox]
+  set box [$blockage getBBox]
+  lappend obstacles $box
+  lappend channels $box
 }
 foreach engine [$block getInsts] {
   if {[[$engine getMaster] getName] eq "ste_engine"} {
@@ -27,6 +34,9 @@ foreach inst [$block getInsts] {
       set y [$obstacle yMax]
     }
     $inst setLocation $x $y
+    if {$obstacle in $channels && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $inst swapMaster $channel_buffer
+    }
     break
   }
 }

@@ -36,8 +36,13 @@ export STE_SCAN_PORTS = clk:16 clk:17 clk:18 hclk:19
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# wire estimates: top route 3 extracted its long nets on Metal5 at 0.185 fF/um, where the platform estimates
+# 0.086, so a layer's capacitance is raised to the routed fit at sign-off's max RC where it fell short
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/lombok_ste/parasitics.tcl
+
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/lombok_ste/channels.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lombok_ste/channels.tcl
 # cells moved out of a channel pile up at its mouth, so legalization may move them further than the default
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 600}

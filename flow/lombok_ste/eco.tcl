@@ -19,7 +19,8 @@ foreach inst [$block getInsts] {
 
 # repairs on the routed parasitics, with the margins of the earlier stages for sign-off's max and min RC
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 0.35 -verbose
+# a cloned clock gate leaves its output net without parasitics in the views' extraction (top route 3)
+repair_timing -setup -setup_margin 0.35 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 check_placement -verbose

@@ -241,7 +241,9 @@ define write-views
 	rm -rf $(VIEWS)/$1
 	mkdir -p $(VIEWS)/$1/constraints $(VIEWS)/$1/logs
 	cp $(RESULTS)/$1/base/6_final.gds $(VIEWS)/$1/$1.gds
-	cp $(RESULTS)/$1/base/6_final.v $(VIEWS)/$1/$1.v
+	NETLIST_DB=$(RESULTS)/$1/base/6_final.odb NETLIST_OUT=$(VIEWS)/$1/$1.v \
+	  openroad -no_init -no_splash -exit scripts/write_netlist.tcl > $(VIEWS)/$1/logs/netlist.log 2>&1 \
+	  || { tail -20 $(VIEWS)/$1/logs/netlist.log; echo "error: $1 netlist failed"; exit 1; }
 	cp constraints/$1.sdc constraints/$1_func.sdc constraints/$1_shift.sdc $(VIEWS)/$1/constraints/
 	$(foreach corner,$(VIEW_CORNERS),\
 	  VIEW_LEVEL=$1 VIEW_CORNER=$(corner) VIEW_DB=$(RESULTS)/$1/base/6_final.odb VIEW_OUT=$(VIEWS)/$1 \
@@ -280,26 +282,48 @@ FLAT_TIMING_OUT ?= build/flat_timing
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_TIMING := sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
 
-.PHONY: flat-timing flat-timing-failure
-flat-timing:
+FLAT_NETLISTS := $(FLAT_TIMING_OUT)/netlists
+FLAT_INPUTS := STE_FLAT_TOP=$(FLAT_NETLISTS)/lombok_ste.v STE_FLAT_ENGINE=$(FLAT_NETLISTS)/ste_engine.v
+
+# the flow's final netlists leave out the antenna diodes that the SPEFs route through, so both levels are
+# written again from their databases with the diodes
+.PHONY: flat-timing flat-timing-failure flat-netlists
+flat-netlists:
+	mkdir -p $(FLAT_NETLISTS)
+	for level in ste_engine lombok_ste; do \
+	  NETLIST_DB=$(RESULTS)/$$level/base/6_final.odb NETLIST_OUT=$(FLAT_NETLISTS)/$$level.v \
+	    openroad -no_init -no_splash -exit scripts/write_netlist.tcl > $(FLAT_NETLISTS)/$$level.log 2>&1 \
+	    || { tail -20 $(FLAT_NETLISTS)/$$level.log; exit 1; }; \
+	  grep "^netlist" $(FLAT_NETLISTS)/$$level.log; \
+	done
+
+flat-timing: flat-netlists
 	mkdir -p $(FLAT_TIMING_OUT)
 	status=0; \
 	for session in $(FLAT_SESSIONS); do \
-	  STE_FLAT_MODE=$${session%_*} STE_FLAT_CORNER=$${session#*_} STE_FLAT_REPORTS=$(FLAT_TIMING_OUT) \
+	  STE_FLAT_MODE=$${session%_*} STE_FLAT_CORNER=$${session#*_} STE_FLAT_REPORTS=$(FLAT_TIMING_OUT) $(FLAT_INPUTS) \
 	    $(FLAT_TIMING) > $(FLAT_TIMING_OUT)/$$session.log 2>&1 || status=1; \
 	  grep "^FLAT TIMING" $(FLAT_TIMING_OUT)/$$session.log || { echo "FLAT TIMING FAIL $$session: no verdict"; status=1; }; \
 	done; \
 	exit $$status
 
-# a setup uncertainty of half the period must fail at the slow corner
-flat-timing-failure:
-	mkdir -p $(FLAT_TIMING_OUT)/failure
+# a setup uncertainty of half the period must fail at the slow corner, and the flow's own netlists, which lack
+# the diodes, must fail the annotation at the fast corner
+flat-timing-failure: flat-netlists
+	mkdir -p $(FLAT_TIMING_OUT)/failure $(FLAT_TIMING_OUT)/failure_diodes
 	if STE_FLAT_SDC=tests/cases/flat_timing_bad/lombok_ste_func.sdc STE_FLAT_REPORTS=$(FLAT_TIMING_OUT)/failure \
-	    $(FLAT_TIMING) > $(FLAT_TIMING_OUT)/failure/func_slow.log 2>&1; then \
+	    $(FLAT_INPUTS) $(FLAT_TIMING) > $(FLAT_TIMING_OUT)/failure/func_slow.log 2>&1; then \
 	  echo "FAIL: flat_timing.tcl accepted tests/cases/flat_timing_bad"; exit 1; fi
 	grep -q "^FLAT TIMING FAIL func slow: setup -" $(FLAT_TIMING_OUT)/failure/func_slow.log || \
 	  { echo "FAIL: flat_timing.tcl did not report the setup miss"; cat $(FLAT_TIMING_OUT)/failure/func_slow.log; exit 1; }
 	@echo "flat_timing.tcl rejects tests/cases/flat_timing_bad: $$(grep '^FLAT TIMING' $(FLAT_TIMING_OUT)/failure/func_slow.log)"
+	if STE_FLAT_CORNER=fast STE_FLAT_REPORTS=$(FLAT_TIMING_OUT)/failure_diodes \
+	    $(FLAT_TIMING) > $(FLAT_TIMING_OUT)/failure_diodes/func_fast.log 2>&1; then \
+	  echo "FAIL: flat_timing.tcl accepted the netlists without antenna diodes"; exit 1; fi
+	grep -Eq "^FLAT TIMING FAIL func fast: .* [1-9][0-9]* across engine pins partly without" \
+	    $(FLAT_TIMING_OUT)/failure_diodes/func_fast.log || \
+	  { echo "FAIL: flat_timing.tcl did not report the missing parasitics"; cat $(FLAT_TIMING_OUT)/failure_diodes/func_fast.log; exit 1; }
+	@echo "flat_timing.tcl rejects the netlists without diodes: $$(grep '^FLAT TIMING' $(FLAT_TIMING_OUT)/failure_diodes/func_fast.log)"
 
 # targets that the sign-off command does not measure, on both levels' routed databases
 CHECK_TARGETS_OUT ?= build/check_targets

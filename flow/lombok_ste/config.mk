@@ -51,6 +51,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 600}
 export STE_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/lombok_ste/legalize.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/lombok_ste/post_cts.tcl
+# a cloned clock gate's output net loses its parasitics in the views' SPEF, whose reader takes the clone's
+# name (clone_1_u_link_ingress/g_port[1]...) for a hierarchical path
+export SKIP_GATE_CLONING = 1
 # sign-off times slow with max RC and fast with min RC, 12% either side of the flow's nominal extraction
 export SETUP_SLACK_MARGIN = 0.35
 export HOLD_SLACK_MARGIN = 0.1

@@ -165,6 +165,31 @@ foreach net [$block getNets] {
   }
 }
 
+# test_mode is held by case analysis, so port buffering passed it by and the pin drove all twelve loads across
+# the die (2.8 ns of slew at the engines' diodes in sign-off). It gets a strong buffer at the channel's mouth.
+set test_port [$block findBTerm test_mode]
+set test_box [[lindex [$test_port getBPins] 0] getBBox]
+set test_x [$test_box xCenter]
+set test_y [$test_box yCenter]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {$test_x >= [$box xMin] && $test_x <= [$box xMax] && $test_y >= [$box yMin] && $test_y <= [$box yMax]} {
+    set test_y [expr {[$box yMin] > [$core yMin] ? [$box yMin] - 10000 : [$box yMax] + 10000}]
+  }
+}
+set test_net [$test_port getNet]
+set test_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] test_mode_buffer]
+set test_loads [odb::dbNet_create $block test_mode_buffered]
+foreach iterm [$test_net getITerms] {
+  $iterm disconnect
+  $iterm connect $test_loads
+}
+[$test_buffer findITerm A] connect $test_net
+[$test_buffer findITerm X] connect $test_loads
+$test_buffer setLocation $test_x $test_y
+$test_buffer setPlacementStatus PLACED
+puts "test_mode buffer at [expr {$test_x / 1000.0}] [expr {$test_y / 1000.0}]"
+
 global_connect
 detailed_placement
 

@@ -32,7 +32,10 @@ from the routed database (``6_final.odb``) of each level into
        routed database with that corner's parasitics
    * - netlist
      - ``LEVEL.v``
-     - the flow's final netlist
+     - ``write_verilog`` on the routed database, with the antenna diodes and
+       without filler and tap cells. The flow's own final netlist leaves the
+       diodes out, although the SPEF routes wire through their pins, and a
+       timing run on that pair loses every load beyond a diode.
    * - parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - OpenRCX with the kit's rules, one extraction for each corner
@@ -331,14 +334,15 @@ or has a fault. It checks the following.
 GDS with a stretch of overwritten records) and requires the check to reject
 each with its own complaint.
 
-Runs on the views of engine route 2 and top route 3: the engine's views were
-built and passed ``make check-views``, and each damaged copy of them was
-rejected by ``make check-views-failure``. The top's views stop in ``make
-views`` at the slow corner, where the writer's own extraction leaves the
-output net of one clock gate that the routed-parasitics repair cloned
-(``clone_1_u_link_ingress/g_port[3].u_port_gate``) without parasitics, while
-sign-off's extraction annotates every loaded net of the same layout. The top's
-views are therefore not delivered yet. Static IR drop measured by sign-off is
+Runs on the views of engine route 2 and top route 4 (make signoff 2): the
+engine's views were built and passed ``make check-views``, and each damaged
+copy of them was rejected by ``make check-views-failure``. The top's views
+stop in ``make views`` at the slow corner. The flow's setup repair cloned two
+of the link's clock gates, and the writer's SPEF reader takes the clones'
+names (``clone_1_u_link_ingress/g_port[1].u_port_gate/u_cell``) for
+hierarchical paths, so it finds no parasitics on their output nets. Sign-off's
+extraction annotates every loaded net of the same layout. The top's views are
+therefore not delivered in release 1.0. Static IR drop measured by sign-off is
 0.23% in the engine and 0.16% at the top, 0.39% together.
 
 This section lists the checks, not their results. The check does not compare

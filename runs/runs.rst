@@ -162,6 +162,26 @@ global route. DRC is not counted before routing.
      - 0
      - engine 0
      - engine as in engine route 2
+   * - `top route 4 <top_route_4.rst>`_
+     - a301964
+     - top
+     - fitted wire estimates, GDS, full sign-off
+     - +0.348
+     - 0.00
+     - shift output -1.763; func +0.087 (fast)
+     - 0 (global route)
+     - 0 (DRC clean)
+     - die 8.37 mm2, 188.2 mW with the engines
+   * - `make signoff 2 <make_signoff_2.rst>`_
+     - a301964
+     - both
+     - clean checkout to full sign-off and own checks (release 1.0)
+     - engine +0.239, top +0.348
+     - 0.00
+     - engine +0.042, top as in top route 4
+     - 0
+     - 0 at both levels
+     - engine SIGNOFF PASS; top 4 checks failed
    * - `mutants <mutants.rst>`_
      - 0f7fdce
      - top
@@ -182,7 +202,7 @@ engines, where only TopMetal1 is free for the top's wires; global routes read
 no overflow (top place 4).
 
 The layout pictures are ``ste_engine_route.png`` (engine route 2) and
-``lombok_ste_route.png`` (top route 3), drawn by ``scripts/layout_picture.py``
+``lombok_ste_route.png`` (top route 4), drawn by ``scripts/layout_picture.py``
 (``make pictures``) without text, with macro and engine outlines and cells
 coloured by unit. The pictures of the placements, whose pin labels and grid
 hid the cells, are no longer kept.

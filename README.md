@@ -13,17 +13,21 @@ RM_IHPSG13_1P_512x32 in each engine and one RM_IHPSG13_1P_256x32 at the top.
 
 ![top after routing](runs/lombok_ste_route.png)
 
-The routed top (top route 3): the four engines in two rows with their pins
+The routed top (top route 4): the four engines in two rows with their pins
 toward the spine, which holds the link ingress at the west edge, the column
 merges under each column's pins, the normalizer, the prior table in the
 middle, the peak and fit unit and the result egress at the east edge. Cells
 are coloured by unit; `runs/ste_engine_route.png` is the engine.
 
-The design is **not signed off**. The engine (`ste_engine`) gives
-`SIGNOFF PASS` from `signoff run` in full (commit 8f9af74 records its figures
-in `runs/signoff.csv`). The top (`lombok_ste`) is routed to GDS and passes most
-checks, with the misses listed in `signoff/pending` and below. Figures come
-from the runs named in the table; `runs/runs.rst` gives each run's commit.
+The design is **not signed off**. Release 1.0 (tag `v1.0`, commit a301964)
+was built and judged from a clean checkout by `make signoff`
+(`runs/make_signoff_2.rst`). The engine (`ste_engine`) gives `SIGNOFF PASS`
+there. The top (`lombok_ste`) meets setup, hold in mode func, capacitance,
+DRC and LVS, and fails on the shift-mode output hold of `bf_ready`, which
+follows from a gap in the locked limits, and on 11 slew pins. These and the
+other open items are listed in `signoff/pending` and below. Figures come
+from the runs named in the table. `runs/runs.rst` gives each run's commit,
+and the figures in this file are those of commit a301964.
 
 ## Targets and results
 
@@ -35,23 +39,23 @@ commit and `runs/` its record. The engine's sign-off figures are in
 |---|---|---|---|
 | estimate cadence | `estimate_interval * lanes` at most 192 | 64 x 3 = 192 | bench `workload`, both sign-off runs |
 | engine size | 41,000 cells planned, at most 1.5 times in synthesis | 42,805 (40,475 logic) | engine sign-off (engine route 2) |
-| top size | 34,000 cells planned | 35,979 (34,037 logic) | top sign-off (top route 3) |
+| top size | 34,000 cells planned | 35,979 (34,037 logic) | top sign-off (top route 4) |
 | engine outline | 1.4 to 1, at most 1.7 mm2, 52% starting utilization | 1,535.04 x 1,096.20 um (1.400), 1.683 mm2, 51.96% | engine sign-off, `check-targets` |
 | top channels | at most 40 um | 39.84 um | top floorplan, `check-targets` |
 | top setup at placement | within 5% of 8.695 ns (-0.43 ns) | +1.45 ns | top place 4 |
 | engine setup, hold | slow 5% OCV 0.26 ns; hold slow and fast | +0.239 ns, +0.042 ns (fast) | engine sign-off |
-| top setup | as above | -0.426 ns, 5 endpoints | top route 3 sign-off |
-| top hold | as above | func passes; shift output hold on `bf_ready` -1.858 ns | top route 3 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | engine clean; top 33 slew and 6 capacitance misses | sign-off runs |
-| clock slew and port skew | 150 ps at typical; port registers within 2% or 300 ps | engine pass (port skew 0.117 ns); top pass | sign-off runs |
-| link inside the block | 3.05 ns from the `clk` pin | worst 1.650 ns of 2.785 ns (3.05 ns less the uncertainty); 48 port flip-flops at 0.469 to 0.493 ns of insertion | `check-targets` on top route 3 |
-| static IR drop | 1.5% each level, 3% in sum | engine 0.23%; top 0.16%; sum 0.39% | sign-off runs, `check-targets` |
-| power, workload | none set | engine 39.1 mW; top 188.4 mW with the four engines at their own runs' figure, 32.0 mW of its own (clock tree 15.4 mW) | sign-off power (typical, estimates for the SRAMs) |
-| DRC, LVS | kit decks, no waiver | engine clean; top LVS clean on top routes 2 and 3, DRC clean on top route 2 (not run on route 3) | sign-off runs |
+| top setup | as above | +0.348 ns | make signoff 2 (top route 4) |
+| top hold | as above | func +0.251 ns (slow), +0.087 ns (fast); shift output hold on `bf_ready` -1.763 ns | make signoff 2 (top route 4) |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | engine clean; top 11 slew misses (worst 2.815 ns, 10 on `test_mode`), capacitance and fanout clean | make signoff 2 |
+| clock slew and port skew | 150 ps at typical; port registers within 2% or 300 ps | engine pass (port skew 0.117 ns); top pass (clock slew 140.5 ps, port skew 0.238 ns) | make signoff 2 |
+| link inside the block | 3.05 ns from the `clk` pin | worst 1.586 ns of 2.785 ns (3.05 ns less the uncertainty); 48 port flip-flops at 0.452 to 0.469 ns of insertion | `check-targets` in make signoff 2 |
+| static IR drop | 1.5% each level, 3% in sum | engine 0.23%; top 0.16%; sum 0.39% | make signoff 2, `check-targets` |
+| power, workload | none set | engine 39.1 mW; top 188.2 mW with the four engines at their own runs' figure (clock tree 15.4 mW) | make signoff 2 (typical, estimates for the SRAMs) |
+| DRC, LVS | kit decks, no waiver | clean at both levels | make signoff 2 |
 | coverage | 90% of lines and branches | 100% lines, 99.8% branches | top sign-off |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; engine 30 of 30 and 18 of 20 | `runs/mutants.rst` |
-| scan shift | every chain | engine 4 chains, top 20 chains with the engines inside, pass | `scan-shift-engine` (engine route 2), `scan-shift-top` (top route 3) |
-| flat timing | setup and hold across the hierarchy | func slow setup -0.037 ns, func fast hold +0.010 ns; fails on 61 nets across engine pins with partial parasitics, and on the shift hold of `bf_ready` | `flat-timing` on top route 3 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; engine 30 of 30 and 18 of 20 | make signoff 2, `runs/mutants.rst` |
+| scan shift | every chain | engine 4 chains, top 20 chains with the engines inside, pass | make signoff 2 |
+| flat timing | setup and hold across the hierarchy | func slow setup +0.345 ns, func fast hold +0.016 ns, every load annotated; shift hold on `bf_ready` -1.573 ns | `flat-timing` at commit 629c39e on top route 4 (make signoff 2 read the flow's netlists, which lack the antenna diodes, and failed on 62 partly annotated drivers) |
 | four-state simulation | no unknown control output after reset | pass | `fourstate` (CI) |
 
 
@@ -64,44 +68,43 @@ Closed:
   probe; the top places at +1.45 ns against the -0.43 ns target, and its
   global route has no overflow (top place 4).
 - The engine, signed off: `SIGNOFF PASS` from `signoff run` in full, every
-  mode and corner, DRC and LVS clean (engine route 2, figures in
-  `runs/signoff.csv`). A clean checkout rebuilt it with the same figures in
-  `make signoff`.
-- The top routed to GDS with both clock trees, the link's early branch,
-  antenna diodes at the engines' pins and repairs on the routed parasitics;
-  LVS, gate-level simulation, equivalence, crossings, structure, routing,
-  antennas, grid, IR drop, power, clocks and the RTL comparison pass (top
-  routes 2 and 3).
+  mode and corner, DRC and LVS clean, built from a clean checkout in
+  `make signoff` (make signoff 2, figures in `runs/signoff.csv`).
+- The top's setup (+0.348 ns), hold in mode func, capacitance, fanout, clocks,
+  DRC and LVS in the kit's decks, gate-level simulation, equivalence,
+  crossings, structure, routing, antennas, grid, IR drop, power and the RTL
+  comparison (make signoff 2, top route 4). The setup and electrical misses of
+  earlier routes came from wire estimates that the routed extraction showed
+  to be low on Metal5, which the top's flow now fits (`runs/top_route_4.rst`).
 - The project's own checks, each with its failing case: scan shift through
-  all 20 chains with the engines inside, the four-state simulation, flat
-  timing, the targets the command does not measure (all pass on top route 3),
-  the sum path probe, the floorplan check, and the engine's hand-off views
-  with their read-back check.
+  all 20 chains with the engines inside, the four-state simulation, the
+  targets the command does not measure, the sum path probe and the floorplan
+  check pass; flat timing annotates every load and passes in mode func; the
+  engine's hand-off views pass their read-back check.
+- `make signoff` from a clean checkout of one commit, to its end (make
+  signoff 2, 3 h 3 min), and release 1.0 tagged on that commit.
 - RTL freeze, coverage in CI, the macro table and the integration notes.
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- Top setup -0.426 ns on five endpoints and 33 slew and 6 capacitance misses
-  on long spine and register-port nets (top route 3, `runs/top_route_1.rst`).
-- The shift-mode output hold on `bf_ready` (-1.858 ns): the link's port
-  flip-flops take the early branch that the func budget counts from the pin,
-  and the locked limits give no pin budget for shift mode, so the project's
-  shift budget counts from the mean arrival. This is a gap in the locked
-  limits, listed as pending.
-- The top's DRC on top route 3 (clean on top route 2), and a record of
-  top route 3's figures in `runs/signoff.csv`, which holds top route 2's.
-- `make signoff` has run once from a clean checkout: both levels rebuilt with
-  the same figures as the working build, but a kill aimed at another run
-  stopped the top's flow before its GDS, so the top's DRC, LVS and views did
-  not run there (`runs/make_signoff_1.rst`).
-- Flat timing fails on partly annotated nets across the engines' pins and
-  on the shift hold above.
-- The top's hand-off views: `make views` stops at the slow corner on a clock
-  gate that the routed-parasitics repair cloned, whose output net the view
-  writer's extraction leaves bare (sign-off's annotates it). The repair should
-  not clone clock gates.
-- Release 1.0 is not tagged: no `make signoff` run has yet passed through the
-  top on one commit.
+- The shift-mode output hold on `bf_ready` (-1.763 ns, top route 4): the
+  link's port flip-flops take the early branch that the func budget counts
+  from the pin, and the locked limits give no pin budget for shift mode, so
+  the project's shift budget counts from the mean arrival. This is a gap in
+  the locked limits, listed as pending. Flat timing fails in shift mode on the
+  same path (-1.573 ns).
+- 11 slew misses at the top (worst 2.815 ns): ten on the `test_mode` net,
+  which port buffering passes by because case analysis holds it, and one
+  register-port repeater input at 2.524 ns.
+- The top's hand-off views stop at the slow corner: the flow's setup repair
+  cloned two of the link's clock gates, and the view writer's SPEF reader
+  takes the clones' names for hierarchical paths.
+- In make signoff 2, flat timing read the flow's final netlists, which lack
+  the antenna diodes that the SPEFs route through (fixed at commit 629c39e,
+  and run on the same layout with the figures above).
+- Commit daaf627 buffers `test_mode` after the tree and stops gate cloning in
+  every repair of the top. Its run (top route 5) has not completed, so no
+  figure in this file comes from it.
 
 ## RTL freeze
 
@@ -132,8 +135,11 @@ to fail on a bad input kept under `tests/cases/`.
 | hand-off views read back by their consumers | `scripts/check_views.py` | `views`, `check-views`, `check-views-failure` |
 
 `make signoff` (`scripts/signoff_all.sh`) rebuilds both levels from a clean
-checkout to GDS, runs `signoff run` in full at each level and then every own
-check, and prints a summary in `build/signoff_all/summary.txt`.
+checkout to GDS, runs `signoff run` in full at each level and every own
+check, and prints a summary in `build/signoff_all/summary.txt`. The engine's
+sign-off and own checks run beside the top's flow. `STE_RECORD=lombok_ste`
+signs off the named levels with `--record`, for a commit whose flow moves
+their figures.
 
 ## Layout of the repository
 

@@ -342,7 +342,9 @@ of the link's clock gates, and the writer's SPEF reader takes the clones'
 names (``clone_1_u_link_ingress/g_port[1].u_port_gate/u_cell``) for
 hierarchical paths, so it finds no parasitics on their output nets. Sign-off's
 extraction annotates every loaded net of the same layout. The top's views are
-therefore not delivered in release 1.0. Static IR drop measured by sign-off is
+therefore not delivered in release 1.0. On top route 5, whose flow renames
+the clones, ``make views`` built the top's views and ``make check-views``
+passed on both levels. Static IR drop measured by sign-off is
 0.23% in the engine and 0.16% at the top, 0.39% together.
 
 This section lists the checks, not their results. The check does not compare

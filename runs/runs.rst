@@ -182,6 +182,16 @@ global route. DRC is not counted before routing.
      - 0
      - 0 at both levels
      - engine SIGNOFF PASS; top 4 checks failed
+   * - `top route 5 <top_route_5.rst>`_
+     - daaf627 and the next commit
+     - top
+     - test_mode buffer, no gate cloning, GDS, sign-off without DRC
+     - -0.076
+     - -0.08
+     - shift output -1.766; func +0.082 (fast)
+     - 0 (global route)
+     - not ended
+     - die 8.37 mm2, top's views built
    * - `mutants <mutants.rst>`_
      - 0f7fdce
      - top

@@ -13,6 +13,23 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# the tree builder's clones of clock gates are top-level cells named after a hierarchical path
+# (clone_1_u_link_ingress/g_port[1].u_port_gate/u_cell), which a SPEF reader takes for that path and then finds
+# no parasitics on their nets, so they get flat names
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} {
+    set flat [regsub -all {[/\[\].\\]+} [$inst getName] _]
+    puts "eco: [$inst getName] renamed $flat"
+    $inst rename [string trimright $flat _]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clonenet_* [$net getName]]} {
+    set flat [regsub -all {[/\[\].\\]+} [$net getName] _]
+    $net rename [string trimright $flat _]
+  }
+}
+
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }

@@ -93,18 +93,21 @@ Open (each in `signoff/pending` with its figure and cause):
   the project's shift budget counts from the mean arrival. This is a gap in
   the locked limits, listed as pending. Flat timing fails in shift mode on the
   same path (-1.573 ns).
-- 11 slew misses at the top (worst 2.815 ns): ten on the `test_mode` net,
-  which port buffering passes by because case analysis holds it, and one
-  register-port repeater input at 2.524 ns.
-- The top's hand-off views stop at the slow corner: the flow's setup repair
-  cloned two of the link's clock gates, and the view writer's SPEF reader
-  takes the clones' names for hierarchical paths.
+- 11 slew misses at the top in release 1.0 (worst 2.815 ns): ten on the
+  `test_mode` net, which port buffering passes by because case analysis holds
+  it, and one register-port repeater input at 2.524 ns.
+- The top's hand-off views of release 1.0 stop at the slow corner: the tree
+  builder cloned two of the link's clock gates under names that the view
+  writer's SPEF reader takes for hierarchical paths.
 - In make signoff 2, flat timing read the flow's final netlists, which lack
   the antenna diodes that the SPEFs route through (fixed at commit 629c39e,
   and run on the same layout with the figures above).
-- Commit daaf627 buffers `test_mode` after the tree and stops gate cloning in
-  every repair of the top. Its run (top route 5) has not completed, so no
-  figure in this file comes from it.
+- The flow after release 1.0 (top route 5, `runs/top_route_5.rst`) buffers
+  `test_mode` and renames the cloned gates: the top's views are then built and
+  read back, and slew falls to 2 pins (2.797 ns), but setup misses by
+  0.076 ns on one normalizer path. The routed-parasitics repair judges on the
+  nominal extraction, while sign-off's slow corner takes max RC. Its DRC
+  and a `make signoff` run of that flow have not ended.
 
 ## RTL freeze
 

@@ -171,7 +171,7 @@ Clocks
      - ``h``, ``scan_in[19]``, ``scan_out[19]``
 
 The two clocks are asynchronous. Both run at 40 ns in mode ``shift``, where
-``test_mode`` and ``scan_en`` are 1.
+``test_mode`` and ``scan_en`` are 1. ``test_mode`` holds ``bf_ready`` low.
 
 The beamformer link is budgeted from the ``clk`` pin, not from the clock
 tree's mean arrival. The beamformer may take 5.65 ns of each cycle outside the
@@ -179,7 +179,7 @@ block for ``bf_valid``, ``bf_data``, ``bf_line`` and ``bf_frame``, and for
 ``bf_ready`` as it leaves, which leaves 3.05 ns inside. That time covers the
 clock from the pin to the port flip-flops, their clock-to-output or setup time
 and the wire to the pins. The link's port flip-flops (``u_link_ingress``
-``bf_*_q``) therefore take a short branch of the clock tree of their own,
+``bf_*_q`` and ``bf_ready_port``) therefore take a short branch of the clock tree of their own,
 driven from beside the ``clk`` pin ahead of the balanced tree, and are placed
 within 100 um of the west pins. Their clock arrives earlier than that of the
 other core flip-flops. The chip's clock skew between the beamformer's

@@ -91,7 +91,7 @@ Top-level ports
      - in
      - 1
      - static
-     - bypasses the reset synchronizers for scan
+     - bypasses the reset synchronizers for scan, and holds ``bf_ready`` low
    * - ``scan_en``
      - in
      - 1

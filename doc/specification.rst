@@ -590,7 +590,11 @@ Both clocks run at 40 ns in mode ``shift``. Mode ``func`` holds ``scan_en`` and
 synchronizer's first stage. Registers with an enable are clock gated by
 sg13g2_slgcp_1 behind the wrapper ``ste_clock_gate``, with ``scan_en`` on its test
 enable. Each reset is asserted asynchronously and released by ``ste_reset_sync``,
-which ``test_mode`` bypasses.
+which ``test_mode`` bypasses. ``test_mode`` also holds ``bf_ready`` low, so
+that the beamformer sees no handshake while the chains shift; the link's port
+flip-flops take the early clock branch, and in mode ``shift``, which counts
+every port from the mean clock arrival, ``bf_ready`` would otherwise change
+before that arrival.
 
 Register handshakes
 ~~~~~~~~~~~~~~~~~~~
@@ -705,7 +709,8 @@ Budgets
    * - link input and output
      - 5.65 ns outside, so 3.05 ns inside from the ``clk`` pin
      - port flip-flops within 100 um of the pins on an early clock branch,
-       ``bf_ready`` straight from a flip-flop
+       ``bf_ready`` from a flip-flop through one gate, which holds it low in
+       test mode
    * - result stream
      - 3.9 ns each way from the mean clock arrival
      - port flip-flops at the east edge

@@ -238,6 +238,7 @@ module lombok_ste
     .clk,
     .rst_n(core_rst_n),
     .scan_en,
+    .test_mode,
     .bf_valid,
     .bf_ready,
     .bf_data,

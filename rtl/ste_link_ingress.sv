@@ -2,6 +2,7 @@ module ste_link_ingress (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             test_mode,
 
   input  logic             bf_valid,
   output logic             bf_ready,
@@ -37,6 +38,7 @@ module ste_link_ingress (
   localparam int SKID_DEPTH = 3;
 
   logic        bf_valid_q;
+  logic        bf_ready_port;
   logic        bf_ready_q;
   logic [31:0] bf_data_q;
   logic [4:0]  bf_line_q;
@@ -80,17 +82,23 @@ module ste_link_ingress (
     if (!rst_n) begin
       bf_valid_q <= 1'b0;
       bf_ready_q <= 1'b0;
-      bf_ready <= 1'b0;
+      bf_ready_port <= 1'b0;
     end else begin
       bf_valid_q <= bf_valid;
-      bf_ready_q <= bf_ready;
+      bf_ready_q <= bf_ready_port;
       if (pop) begin
-        bf_ready <= core_ready && skid_occupancy <= 3'(SKID_DEPTH - 1);
+        bf_ready_port <= core_ready && skid_occupancy <= 3'(SKID_DEPTH - 1);
       end else begin
-        bf_ready <= core_ready && skid_occupancy <= 3'(SKID_DEPTH - 2);
+        bf_ready_port <= core_ready && skid_occupancy <= 3'(SKID_DEPTH - 2);
       end
     end
   end
+
+  // in test mode bf_ready is held low, not ready, so that the beamformer sees no handshake while the
+  // chains shift: the port flip-flop is clocked early for the link budget, which counts from the clk
+  // pin, and in shift mode its output would change before the mean clock arrival that the shift
+  // budget counts from
+  assign bf_ready = bf_ready_port && !test_mode;
 
   always_ff @(posedge clk) begin
     bf_data_q <= bf_data;

@@ -107,6 +107,7 @@ module lombok_ste_tb;
   logic [31:0] hrdata;
   logic hresp;
   logic [19:0] scan_out;
+  logic test_mode = 1'b0;
 
   logic other_slave_phase = 1'b0;
   logic other_slave_ready = 1'b1;
@@ -135,7 +136,7 @@ module lombok_ste_tb;
     .hreadyout(hreadyout),
     .hrdata(hrdata),
     .hresp(hresp),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(20'd0),
     .scan_out(scan_out)
@@ -859,11 +860,34 @@ module lombok_ste_tb;
     check_case_complete("two ensembles");
   endtask
 
+  // test mode holds bf_ready low, and releasing it gives the port flip-flop's value back; test_mode
+  // changes just after a rising clk edge, where the port flip-flops change too
+  task automatic check_test_mode_ready();
+    int waited;
+    waited = 0;
+    while (bf_ready !== 1'b1 && waited < 64) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bf_ready !== 1'b1) fail("bf_ready did not rise in the armed state");
+    @(posedge clk);
+    #(period_ns / 8.0) test_mode = 1'b1;
+    repeat (4) begin
+      @(negedge clk);
+      if (bf_ready !== 1'b0) fail("bf_ready is high in test mode");
+    end
+    @(posedge clk);
+    #(period_ns / 8.0) test_mode = 1'b0;
+    @(negedge clk);
+    if (bf_ready !== 1'b1) fail("bf_ready did not return after test mode");
+  endtask
+
   task automatic run_blanked();
     load_case("blanked");
     reset_block();
     check_id();
     enable_core();
+    check_test_mode_ready();
     clear_results();
     result_mode = MODE_FORBID;
     stream_case();

@@ -4,18 +4,9 @@ source [file join [file dirname [info script]] legalize.tcl]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 
-# routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/5_eco_before.spef
-read_spef $results/5_eco_before.spef
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
-
 # the tree builder's clones of clock gates are top-level cells named after a hierarchical path
 # (clone_1_u_link_ingress/g_port[1].u_port_gate/u_cell), which a SPEF reader takes for that path and then finds
-# no parasitics on their nets, so they get flat names
+# no parasitics on their nets, so they get flat names before the extraction
 foreach inst [$block getInsts] {
   if {[string match clone_* [$inst getName]]} {
     set flat [regsub -all {[/\[\].\\]+} [$inst getName] _]
@@ -30,20 +21,87 @@ foreach net [$block getNets] {
   }
 }
 
+# routed parasitics, as sign-off takes them: the cut resistances of the technology LEF (the flow's set_layer_rc
+# leaves its own in the database), one nominal extraction, and the slow and fast corners at max and min RC by
+# scaling its capacitance unit by 1.12 and 0.88. Top route 5 read +0.58 ns of setup on the nominal extraction
+# and -0.08 ns in sign-off's slow corner on the same layout (u_normalizer/valid_q[9], 1x cells driving 150 to
+# 215 fF), so the repairs below judge each corner on its own scaled parasitics.
+set layer ""
+set cut 0
+set lef [open $::env(TECH_LEF)]
+foreach line [split [read $lef] "\n"] {
+  if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+    set layer $name
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+close $lef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/5_eco_before.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set in [open $results/5_eco_before.spef]
+  set out [open $results/5_eco_before_$corner.spef w]
+  set unit 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value name]} {
+      set line "*C_UNIT [expr {$value * $scale}] $name"
+      incr unit
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$unit != 1} {
+    error "eco: $results/5_eco_before.spef has $unit capacitance units, expected one"
+  }
+  read_spef -corner $corner $results/5_eco_before_$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# the ports' nets run from the die edge through the channels and over the engines, where no row lies, to the port
+# buffers at the channels' mouths; a repeater on them cannot be legalized (DPL-0036 on two scan_in nets), and
+# top route 5 read them within the slew limit (its routed layout, max RC: scan_in[5] at 1.54 ns against 2.507)
+set port_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getBTerms]]} {
+    lappend port_nets [$net getName]
+    set_dont_touch [get_nets -quiet [$net getName]]
+  }
+}
+puts "eco: [llength $port_nets] port nets left to the repairs as routed"
+
+# the global routes of the nets that the repairs leave alone are kept, so that the detailed router takes the same
+# paths again: top route 5 routed every net anew after the repair, and its worst setup path lost 0.36 ns at max RC
+# on longer wires (u_normalizer/valid_q[9] from 193 to 215 fF)
+source [file join [file dirname [info script]] .. fastroute.tcl]
+global_route -start_incremental
+
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repairs on the routed parasitics, with the margins of the earlier stages for sign-off's max and min RC
+# repairs on the routed parasitics at each corner's RC; the setup margin only covers the new routes after the
+# repair, slew and capacitance keep the flow's
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 # a cloned clock gate leaves its output net without parasitics in the views' extraction (top route 3)
-repair_timing -setup -setup_margin 0.35 -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 check_placement -verbose
+# the antenna repair below may still give a port net a diode
+foreach name $port_nets {
+  unset_dont_touch [get_nets -quiet $name]
+}
 
 # the router cannot take up its own wires again (DRT-1010 on jogs at the engines' pins), so every signal net is
-# routed again, globally with the flow's layer adjustments and then in detail
+# routed again in detail, along its kept global route or, where the repairs changed it, a new one
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -58,8 +116,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched cells added, resized or moved"
-source [file join [file dirname [info script]] .. fastroute.tcl]
-global_route -congestion_iterations 30 -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
   -or_seed $::env(OR_SEED)]

@@ -8,7 +8,7 @@ set core [$block getCoreArea]
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {![regexp {^u_link_ingress/bf_(valid|ready|data|line|frame)(_q)?(\\|\[|\$|$)} [$inst getName]]} {
+  if {![regexp {^u_link_ingress/bf_(valid|ready|data|line|frame)(_q|_port)?(\\|\[|\$|$)} [$inst getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]

@@ -77,15 +77,105 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $port_nets] port nets left to the repairs as routed"
 
+# chains of repair buffers in series, each driving only the next: the tree stage's setup repair strung 46 of them
+# between u_link_ingress/_269_ and stage_ref (top route 6), 5 ns of delay on a path that then missed setup by
+# 0.003 ns while its hold slack was +2.28 ns at the fast corner, so such chains are taken out before the repairs
+proc ste_rebuffer_chains {block min_length} {
+  set rebuffers {}
+  foreach inst [$block getInsts] {
+    if {[string match *rebuffer* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+      dict set rebuffers [$inst getName] 1
+    }
+  }
+  set next {}
+  set has_previous {}
+  dict for {name _} $rebuffers {
+    set output ""
+    foreach term [[$block findInst $name] getITerms] {
+      if {[$term isOutputSignal]} {
+        set output $term
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]]} {
+      continue
+    }
+    set loads {}
+    foreach term [[$output getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads [[$term getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [dict exists $rebuffers [lindex $loads 0]]} {
+      dict set next $name [lindex $loads 0]
+      dict set has_previous [lindex $loads 0] 1
+    }
+  }
+  set chains {}
+  dict for {name _} $rebuffers {
+    if {[dict exists $has_previous $name] || ![dict exists $next $name]} {
+      continue
+    }
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+set chained {}
+foreach chain [ste_rebuffer_chains $block 4] {
+  puts "eco: removing a chain of [llength $chain] repair buffers, [lindex $chain 0] to [lindex $chain end]"
+  lappend chained {*}$chain
+}
+# the cells on the nets that a chain joined, to be moved and put back once incremental global routing watches, so
+# that the joined nets get global routes of their own (removed under incremental routing, the chains stop it with
+# GRT-0703)
+set rejoined {}
+foreach chain [ste_rebuffer_chains $block 4] {
+  foreach term [[$block findInst [lindex $chain 0]] getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      foreach other [[$term getNet] getITerms] {
+        if {[[$other getInst] getName] ni $chained} {
+          lappend rejoined [[$other getInst] getName]
+        }
+      }
+    }
+  }
+  foreach term [[$block findInst [lindex $chain end]] getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      foreach other [[$term getNet] getITerms] {
+        if {[[$other getInst] getName] ni $chained} {
+          lappend rejoined [[$other getInst] getName]
+        }
+      }
+    }
+  }
+}
+# remove_buffers with no names would take out every buffer, the clock tree's too
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+
 # the global routes of the nets that the repairs leave alone are kept, so that the detailed router takes the same
 # paths again: top route 5 routed every net anew after the repair, and its worst setup path lost 0.36 ns at max RC
 # on longer wires (u_normalizer/valid_q[9] from 193 to 215 fF)
 source [file join [file dirname [info script]] .. fastroute.tcl]
 global_route -start_incremental
+set site [[lindex [$block getRows] 0] getSite]
+foreach name [lsort -unique $rejoined] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + [$site getWidth]}] $y
+  $inst setLocation $x $y
+}
 
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
 
 # repairs on the routed parasitics at each corner's RC; the setup margin only covers the new routes after the
 # repair, slew and capacitance keep the flow's

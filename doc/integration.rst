@@ -334,18 +334,15 @@ or has a fault. It checks the following.
 GDS with a stretch of overwritten records) and requires the check to reject
 each with its own complaint.
 
-Runs on the views of engine route 2 and top route 4 (make signoff 2): the
-engine's views were built and passed ``make check-views``, and each damaged
-copy of them was rejected by ``make check-views-failure``. The top's views
-stop in ``make views`` at the slow corner. The flow's setup repair cloned two
-of the link's clock gates, and the writer's SPEF reader takes the clones'
-names (``clone_1_u_link_ingress/g_port[1].u_port_gate/u_cell``) for
-hierarchical paths, so it finds no parasitics on their output nets. Sign-off's
-extraction annotates every loaded net of the same layout. The top's views are
-therefore not delivered in release 1.0. On top route 5, whose flow renames
-the clones, ``make views`` built the top's views and ``make check-views``
-passed on both levels. Static IR drop measured by sign-off is
-0.23% in the engine and 0.16% at the top, 0.39% together.
+Runs on the views of engine route 2 and top route 7 (make signoff 4, release
+1.1): ``make views`` built the views of both levels, ``make check-views``
+passed on both, and each damaged copy of the engine's views was rejected by
+``make check-views-failure``. The top's views of release 1.0 (top route 4)
+stopped at the slow corner, since the tree builder had cloned two of the
+link's clock gates under names that the writer's SPEF reader takes for
+hierarchical paths; the routed repair now gives the clones flat names. Static
+IR drop measured by sign-off in make signoff 4 is 0.23% in the engine and
+0.30% at the top, 0.53% together.
 
 This section lists the checks, not their results. The check does not compare
 the LEF's pin shapes with the GDS, the Liberty's delays with a flat timing run

@@ -192,6 +192,46 @@ global route. DRC is not counted before routing.
      - 0 (global route)
      - not ended
      - die 8.37 mm2, top's views built
+   * - `top route 6 <top_route_6.rst>`_
+     - 6d508a4
+     - top
+     - bf_ready held low in test mode, repair at sign-off's RC on kept routes
+     - -0.003
+     - -0.00
+     - +0.093 (fast)
+     - 0 (global route)
+     - 0 (DRC clean)
+     - 1 antenna net; slew clean
+   * - `make signoff 3 <top_route_6.rst>`_
+     - 6d508a4
+     - both
+     - clean checkout to full sign-off and own checks
+     - engine +0.239, top -0.003
+     - -0.00
+     - engine +0.042, top +0.093
+     - 0
+     - 0 at both levels
+     - engine SIGNOFF PASS; top 4 checks failed
+   * - `top route 7 <top_route_6.rst>`_
+     - 57f09b4
+     - top
+     - chains of repair buffers removed before the routed repair
+     - +0.295
+     - 0.00
+     - +0.088 (fast)
+     - 0 (global route)
+     - not run
+     - antenna and slew clean
+   * - `make signoff 4 <make_signoff_4.rst>`_
+     - e829d75
+     - both
+     - clean checkout to full sign-off, own checks and --release (release 1.1)
+     - engine +0.239, top +0.295
+     - 0.00
+     - engine +0.042, top +0.088
+     - 0
+     - 0 at both levels
+     - SIGNOFF PASS at both levels
    * - `mutants <mutants.rst>`_
      - 0f7fdce
      - top
@@ -212,7 +252,7 @@ engines, where only TopMetal1 is free for the top's wires; global routes read
 no overflow (top place 4).
 
 The layout pictures are ``ste_engine_route.png`` (engine route 2) and
-``lombok_ste_route.png`` (top route 4), drawn by ``scripts/layout_picture.py``
+``lombok_ste_route.png`` (top route 7, make signoff 4), drawn by ``scripts/layout_picture.py``
 (``make pictures``) without text, with macro and engine outlines and cells
 coloured by unit. The pictures of the placements, whose pin labels and grid
 hid the cells, are no longer kept.

@@ -13,21 +13,21 @@ RM_IHPSG13_1P_512x32 in each engine and one RM_IHPSG13_1P_256x32 at the top.
 
 ![top after routing](runs/lombok_ste_route.png)
 
-The routed top (top route 4): the four engines in two rows with their pins
+The routed top (top route 7, the layout of make signoff 4): the four engines in two rows with their pins
 toward the spine, which holds the link ingress at the west edge, the column
 merges under each column's pins, the normalizer, the prior table in the
 middle, the peak and fit unit and the result egress at the east edge. Cells
 are coloured by unit; `runs/ste_engine_route.png` is the engine.
 
-The design is **not signed off**. Release 1.0 (tag `v1.0`, commit a301964)
-was built and judged from a clean checkout by `make signoff`
-(`runs/make_signoff_2.rst`). The engine (`ste_engine`) gives `SIGNOFF PASS`
-there. The top (`lombok_ste`) meets setup, hold in mode func, capacitance,
-DRC and LVS, and fails on the shift-mode output hold of `bf_ready`, which
-follows from a gap in the locked limits, and on 11 slew pins. These and the
-other open items are listed in `signoff/pending` and below. Figures come
-from the runs named in the table. `runs/runs.rst` gives each run's commit,
-and the figures in this file are those of commit a301964.
+The design is **signed off at both levels**. `make signoff` from a clean
+checkout of commit e829d75 (make signoff 4, `runs/make_signoff_4.rst`) gave
+`SIGNOFF PASS` for the engine (`ste_engine`) and for the top (`lombok_ste`),
+and every own check of the project passed. `signoff run --release` then
+passed at both levels on that run's layouts. Commit e829d75 is release 1.1
+(tag `v1.1`). Release 1.0 (tag `v1.0`, commit a301964, make signoff 2) was
+not signed off at the top. The figures in this file come from make signoff 4
+on commit e829d75 unless a row names another run; `runs/runs.rst` gives each
+run's commit.
 
 ## Targets and results
 
@@ -38,24 +38,24 @@ commit and `runs/` its record. The engine's sign-off figures are in
 | target | specification | measured | run |
 |---|---|---|---|
 | estimate cadence | `estimate_interval * lanes` at most 192 | 64 x 3 = 192 | bench `workload`, both sign-off runs |
-| engine size | 41,000 cells planned, at most 1.5 times in synthesis | 42,805 (40,475 logic) | engine sign-off (engine route 2) |
-| top size | 34,000 cells planned | 35,979 (34,037 logic) | top sign-off (top route 4) |
-| engine outline | 1.4 to 1, at most 1.7 mm2, 52% starting utilization | 1,535.04 x 1,096.20 um (1.400), 1.683 mm2, 51.96% | engine sign-off, `check-targets` |
+| engine size | 41,000 cells planned, at most 1.5 times in synthesis | 42,805 (40,475 logic) | make signoff 4 (engine route 2) |
+| top size | 34,000 cells planned | 36,037 (34,095 logic) | make signoff 4 |
+| engine outline | 1.4 to 1, at most 1.7 mm2, 52% starting utilization | 1,535.04 x 1,096.20 um (1.400), 1.683 mm2, 51.96% | make signoff 4, `check-targets` |
 | top channels | at most 40 um | 39.84 um | top floorplan, `check-targets` |
 | top setup at placement | within 5% of 8.695 ns (-0.43 ns) | +1.45 ns | top place 4 |
-| engine setup, hold | slow 5% OCV 0.26 ns; hold slow and fast | +0.239 ns, +0.042 ns (fast) | engine sign-off |
-| top setup | as above | +0.348 ns | make signoff 2 (top route 4) |
-| top hold | as above | func +0.251 ns (slow), +0.087 ns (fast); shift output hold on `bf_ready` -1.763 ns | make signoff 2 (top route 4) |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | engine clean; top 11 slew misses (worst 2.815 ns, 10 on `test_mode`), capacitance and fanout clean | make signoff 2 |
-| clock slew and port skew | 150 ps at typical; port registers within 2% or 300 ps | engine pass (port skew 0.117 ns); top pass (clock slew 140.5 ps, port skew 0.238 ns) | make signoff 2 |
-| link inside the block | 3.05 ns from the `clk` pin | worst 1.586 ns of 2.785 ns (3.05 ns less the uncertainty); 48 port flip-flops at 0.452 to 0.469 ns of insertion | `check-targets` in make signoff 2 |
-| static IR drop | 1.5% each level, 3% in sum | engine 0.23%; top 0.16%; sum 0.39% | make signoff 2, `check-targets` |
-| power, workload | none set | engine 39.1 mW; top 188.2 mW with the four engines at their own runs' figure (clock tree 15.4 mW) | make signoff 2 (typical, estimates for the SRAMs) |
-| DRC, LVS | kit decks, no waiver | clean at both levels | make signoff 2 |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches | top sign-off |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; engine 30 of 30 and 18 of 20 | make signoff 2, `runs/mutants.rst` |
-| scan shift | every chain | engine 4 chains, top 20 chains with the engines inside, pass | make signoff 2 |
-| flat timing | setup and hold across the hierarchy | func slow setup +0.345 ns, func fast hold +0.016 ns, every load annotated; shift hold on `bf_ready` -1.573 ns | `flat-timing` at commit 629c39e on top route 4 (make signoff 2 read the flow's netlists, which lack the antenna diodes, and failed on 62 partly annotated drivers) |
+| engine setup, hold | slow 5% OCV 0.26 ns; hold slow and fast | +0.239 ns, +0.042 ns (fast) | make signoff 4 |
+| top setup | as above | +0.295 ns (func slow); shift +5.149 ns | make signoff 4 (top route 7) |
+| top hold | as above | func +0.273 ns (slow), +0.088 ns (fast); shift +0.088 ns (fast), `bf_ready` held low in test mode | make signoff 4 |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | clean at both levels | make signoff 4 |
+| clock slew and port skew | 150 ps at typical; port registers within 2% or 300 ps | engine pass (port skew 0.117 ns); top pass (clock slew 122.2 ps, port skew 0.166 ns) | make signoff 4 |
+| link inside the block | 3.05 ns from the `clk` pin | worst 1.705 ns of 2.785 ns (3.05 ns less the uncertainty) at `bf_ready`; 48 port flip-flops at 0.466 to 0.496 ns of insertion | `check-targets` in make signoff 4 |
+| static IR drop | 1.5% each level, 3% in sum | engine 0.23%; top 0.30%; sum 0.53% | make signoff 4, `check-targets` |
+| power, workload | none set | engine 39.1 mW; top 188.5 mW with the four engines at their own runs' figure (clock tree 15.7 mW) | make signoff 4 (typical, estimates for the SRAMs) |
+| DRC, LVS | kit decks, no waiver | clean at both levels; antennas clean | make signoff 4 |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | make signoff 4 (top) |
+| mutants | 26 of 30, 14 of 20 in control | top 90% and 100% (survivors 18, 23, 24); engine 100% and 90% (survivors 102, 110) | make signoff 4, `runs/mutants.rst` |
+| scan shift | every chain | engine 4 chains, top 20 chains with the engines inside, pass | make signoff 4 |
+| flat timing | setup and hold across the hierarchy | pass: func slow setup +0.345 ns, func fast hold +0.015 ns, shift slow setup +5.282 ns, shift fast hold +0.015 ns, every load annotated | make signoff 4 |
 | four-state simulation | no unknown control output after reset | pass | `fourstate` (CI) |
 
 
@@ -67,47 +67,42 @@ Closed:
   normalizer and peak unit) with its review rows T1 to T5, bench runs and
   probe; the top places at +1.45 ns against the -0.43 ns target, and its
   global route has no overflow (top place 4).
-- The engine, signed off: `SIGNOFF PASS` from `signoff run` in full, every
-  mode and corner, DRC and LVS clean, built from a clean checkout in
-  `make signoff` (make signoff 2, figures in `runs/signoff.csv`).
-- The top's setup (+0.348 ns), hold in mode func, capacitance, fanout, clocks,
-  DRC and LVS in the kit's decks, gate-level simulation, equivalence,
-  crossings, structure, routing, antennas, grid, IR drop, power and the RTL
-  comparison (make signoff 2, top route 4). The setup and electrical misses of
-  earlier routes came from wire estimates that the routed extraction showed
-  to be low on Metal5, which the top's flow now fits (`runs/top_route_4.rst`).
+- Both levels signed off: `SIGNOFF PASS` from `signoff run` in full at the
+  engine and at the top, every mode and corner, DRC, LVS and antennas clean,
+  built from a clean checkout of e829d75 by `make signoff` (make signoff 4,
+  figures in `runs/signoff.csv`), and `signoff run --release` at both levels
+  on that run's layouts.
+- The top's closure (`runs/top_route_4.rst`, `runs/top_route_5.rst`,
+  `runs/top_route_6.rst`): wire estimates fitted to the routed extraction;
+  `test_mode` buffered after the tree; the routed repair extracting as
+  sign-off does, at max and min RC, on the kept global routes; chains of
+  repair buffers removed before it; and `bf_ready` held low in test mode, so
+  that mode shift, which counts the link from the mean clock arrival, has no
+  output hold on it (an RTL change after freeze, below).
 - The project's own checks, each with its failing case: scan shift through
-  all 20 chains with the engines inside, the four-state simulation, the
-  targets the command does not measure, the sum path probe and the floorplan
-  check pass; flat timing annotates every load and passes in mode func; the
-  engine's hand-off views pass their read-back check.
-- `make signoff` from a clean checkout of one commit, to its end (make
-  signoff 2, 3 h 3 min), and release 1.0 tagged on that commit.
+  all 20 chains with the engines inside, the four-state simulation, flat
+  timing in both modes at both corners, the targets the command does not
+  measure, the sum path probe, the floorplan check and the hand-off views of
+  both levels with their read-back check.
+- Release 1.1 (tag `v1.1`, commit e829d75); release 1.0 (tag `v1.0`,
+  commit a301964), whose top was not signed off, stays as it was.
 - RTL freeze, coverage in CI, the macro table and the integration notes.
 
-Open (each in `signoff/pending` with its figure and cause):
+Open, none of them a sign-off item (`signoff/pending` is empty):
 
-- The shift-mode output hold on `bf_ready` (-1.763 ns, top route 4): the
-  link's port flip-flops take the early branch that the func budget counts
-  from the pin, and the locked limits give no pin budget for shift mode, so
-  the project's shift budget counts from the mean arrival. This is a gap in
-  the locked limits, listed as pending. Flat timing fails in shift mode on the
-  same path (-1.573 ns).
-- 11 slew misses at the top in release 1.0 (worst 2.815 ns): ten on the
-  `test_mode` net, which port buffering passes by because case analysis holds
-  it, and one register-port repeater input at 2.524 ns.
-- The top's hand-off views of release 1.0 stop at the slow corner: the tree
-  builder cloned two of the link's clock gates under names that the view
-  writer's SPEF reader takes for hierarchical paths.
-- In make signoff 2, flat timing read the flow's final netlists, which lack
-  the antenna diodes that the SPEFs route through (fixed at commit 629c39e,
-  and run on the same layout with the figures above).
-- The flow after release 1.0 (top route 5, `runs/top_route_5.rst`) buffers
-  `test_mode` and renames the cloned gates: the top's views are then built and
-  read back, and slew falls to 2 pins (2.797 ns), but setup misses by
-  0.076 ns on one normalizer path. The routed-parasitics repair judges on the
-  nominal extraction, while sign-off's slow corner takes max RC. Its DRC
-  and a `make signoff` run of that flow have not ended.
+- The tree stage's setup repair can string repair buffers in series (46 on
+  one link path in top route 6). The routed repair removes every such chain
+  of four or more before it repairs, so the cause stays in the tree stage.
+- The routed repair's antenna loop inserts diodes and routes again, but does
+  not check the layout after its last route. In make signoff 3 one net was
+  left over the antenna ratio (322.72 against 200, top route 6); in make
+  signoff 4 none was, and sign-off's antenna check stands behind the loop.
+- Mutant survivors 18, 23 and 24 of the top and 102 and 110 of the engine
+  stay listed, each argued from the RTL in `runs/mutants.rst`.
+- The locked limits give the link's budget against the `clk` pin in mode
+  func only. In mode shift the link is held to the mean clock arrival, which
+  the design meets by holding `bf_ready` low in test mode; the budget of the
+  link in mode shift is therefore not a pin budget.
 
 ## RTL freeze
 
@@ -115,7 +110,9 @@ The RTL is frozen at commit 053bd8c. The first full pass of both levels asked
 for one RTL change after the sum path rework (the merge's fairness assertion
 is judged only out of reset, because gate-level runs start from random
 flip-flops). A later RTL change needs a reason from a report, a review or a
-failing test, written in its commit. Coverage is part of CI.
+failing test, written in its commit. Coverage is part of CI. Commit 6d508a4
+made one such change, from the sign-off report of the shift-mode output hold
+on `bf_ready`: `test_mode` holds `bf_ready` low (`runs/top_route_6.rst`).
 
 ## Sign-off and the project's own checks
 

@@ -345,7 +345,9 @@ build of commit 9c99474): ``make views`` built the views of both levels and
 ``make check-views`` passed on both. ``make check-views-failure`` rejected
 each damaged copy of the engine's views on the views of top route 8. Static
 IR drop measured by sign-off is 0.31% in the engine and 0.22% at the top,
-0.53% together.
+0.53% together. Make signoff 5, the release run of release 1.2 from a clean
+checkout of commit fab34e0, rebuilt the same layouts, and ``make views``,
+``make check-views`` and ``make check-views-failure`` passed there as well.
 
 This section lists the checks, not their results. The check does not compare
 the LEF's pin shapes with the GDS, the Liberty's delays with a flat timing run

@@ -312,6 +312,16 @@ global route. DRC is not counted before routing.
      -
      -
      - 28 of 30, 19 of 20 caught
+   * - `make signoff 5 <make_signoff_5.rst>`_
+     - fab34e0
+     - both
+     - clean checkout to full sign-off, own checks and --release (release 1.2)
+     - engine +0.126, top +0.559
+     - 0.00
+     - engine +0.060, top +0.086
+     - 0
+     - 0 at both levels
+     - SIGNOFF PASS at both levels, die 7.456 mm2
 
 Engine place 2 is the same floorplan and flow as engine place 1 with the RTL
 fix of that record; its worst endpoint is the store's write control

@@ -22,21 +22,22 @@ the middle, the peak and fit unit and the result egress at the east edge.
 Cells are coloured by unit, with the legend below the layout;
 `runs/ste_engine_route.png` is the engine.
 
-Release 1.1 (tag `v1.1`, commit e829d75) is signed off at both levels.
-Release 1.2, the engine's area recovery, is **not yet released**: both levels
-of commit 9c99474 give `SIGNOFF PASS` in the working build (engine route r12h
-and top route 9, each run with `--record`), and every own check passed on
-them, but the release's `make signoff` from a clean checkout of the commit
-that holds this record has not been run, and `v1.2` is not tagged.
+Release 1.2 (tag `v1.2`, commit fab34e0), the engine's area recovery, is
+**signed off at both levels**: `make signoff` on a clean checkout of that
+commit, without `STE_RECORD` and with the record of both levels in the
+commit, gave `SIGNOFF PASS` at `ste_engine` (30 passed) and `lombok_ste` (31
+passed) with every own check passing, and `signoff run --release` passed at
+both levels (make signoff 5, `runs/make_signoff_5.rst`). Release 1.1 (tag
+`v1.1`, commit e829d75) stays as it was.
 
 ## Targets and results
 
 Each figure names the run that gave it; `runs/runs.rst` gives the run's
 commit and `runs/` its record. Release 1.1 is make signoff 4 on commit
-e829d75 (`runs/make_signoff_4.rst`). Release 1.2's figures come from the
-working build of commit 9c99474 (engine route r12h and top route 9, records
-`runs/engine_route_3.rst` and `runs/top_route_8.rst`), signed off with
-`--record`; no `make signoff` from a clean checkout has been run on it yet.
+e829d75 (`runs/make_signoff_4.rst`). Release 1.2 is make signoff 5 on commit
+fab34e0 (`runs/make_signoff_5.rst`), whose layouts are engine route r12h and
+top route 9 (records `runs/engine_route_3.rst` and `runs/top_route_8.rst`),
+rebuilt from the committed files with the same netlists and figures.
 
 | target | specification | release 1.1 | release 1.2 |
 |---|---|---|---|
@@ -56,7 +57,7 @@ working build of commit 9c99474 (engine route r12h and top route 9, records
 | power, workload | none set | engine 39.1 mW; top 188.5 mW with the engines | engine 29.1 mW; top 148.3 mW with the engines at their own runs' figure |
 | DRC, LVS, antennas | kit decks, no waiver | clean at both levels | engine clean; top clean (862 KLayout rules), LVS and antennas clean at both levels |
 | coverage | 90% of lines and branches | 100%, 100% | 100% lines (1,215), 100% branches (574) at the top |
-| mutants | 26 of 30, 14 of 20 in control | top 90%, 100%; engine 100%, 90% | top 26 of 30 and 19 of 20; engine pass, survivors 17, 19, 22, 104 (`runs/mutants.rst`) |
+| mutants | 26 of 30, 14 of 20 in control | top 90%, 100%; engine 100%, 90% | top 26 of 30 and 19 of 20, survivors 3, 18, 24, 25, 105; engine 27 of 30 (one more equivalent) and 19 of 20, survivors 17, 19, 22, 104 (`runs/mutants.rst`) |
 | scan shift | every chain | engine 4 chains, top 20 chains, pass | engine 4 chains pass; top 20 chains with the engines inside, pass |
 | flat timing | setup and hold across the hierarchy | pass | pass: func slow setup +0.378 ns, func fast hold +0.041 ns, shift slow setup +4.751 ns, shift fast hold +0.041 ns |
 | four-state simulation | no unknown control output after reset | pass | pass |
@@ -69,6 +70,10 @@ cells, synthesis only) in `runs/trial_synthesis.rst`.
 
 Closed:
 
+- Release 1.2 (tag `v1.2`, commit fab34e0), signed off at both levels by
+  make signoff 5 from a clean checkout of the tagged commit, which holds its
+  own record, with `signoff run --release` passing at both levels
+  (`runs/make_signoff_5.rst`).
 - Release 1.1 (tag `v1.1`, commit e829d75), signed off at both levels by
   make signoff 4 with its record landed in 35a4213. From a clean checkout of
   the tag itself the top fails only its record check, because e829d75 still
@@ -80,8 +85,6 @@ Closed:
   rows U1 to U3. The engine's cell area at synthesis is 21.7% below release
   1.1, the function is unchanged bit for bit (every locked bench run passes on
   the RTL and, at sign-off, on both netlists) and `LANES` stays 3.
-- The engine of release 1.2 signed off in the working build (engine route
-  r12h, `SIGNOFF PASS ste_engine: 29 passed`, with `--record`).
 - The extremes bench (`tests/benches/lombok_ste_extremes_tb.sv`), the top's
   extra bench: centers at -128 and 127, full-scale samples of both signs with
   `Er` and `Et` at 2^35, zero fill at both ends of a line and back-to-back
@@ -101,10 +104,6 @@ Closed:
 
 Open:
 
-- The release of 1.2: `make signoff` without `STE_RECORD` on a clean
-  checkout of the commit that holds release 1.2's `runs/signoff.csv`, then
-  `signoff run --release` at both levels and the tag `v1.2`. Until then the
-  figures above come from the working build.
 - The energy probe (`scripts/probe_energy.sh --all`, about 2.5 h in Icarus)
   gave `PROBE PASS` over all 15 runs on release 1.2's RTL: the extremes
   bench's `centers` reaches centers of -128 (1,955 kernels) and 127 (384),
@@ -171,8 +170,8 @@ named levels with `--record`, for a commit whose flow moves their figures. A
 release ends on a commit that holds its own record: a run with `--record`,
 the commit of `runs/signoff.csv`, then `make signoff` without `STE_RECORD` on
 a clean checkout of that commit, and the tag only where that passes. Start it
-first in a session: make signoff 4 took 2 h 37 min and a later run of the
-same commit 4 h 18 min.
+first in a session: make signoff 4 took 2 h 37 min, a later run of the
+same commit 4 h 18 min and make signoff 5 2 h 32 min.
 
 ## Layout of the repository
 
@@ -213,7 +212,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at the top
 failing case, the engine's flow through global placement with its flow checks,
 `signoff run --early` on the placed engine and on the top's synthesized
 netlist, and the floorplan check with its failing case. On a clean clone of
-commit 9c99474 with an empty HOME it passed in 11 min 15 s.
+commit fab34e0 with an empty HOME it passed in 9 min 35 s.
 
 ## Build
 

@@ -84,3 +84,8 @@ max = 192.0
 [[goal]]
 figure = "die_area_um2"
 max = 8370000.0
+
+[[goal]]
+figure = "tracking_frame_cycles"
+value = "bench_estimate_interval * 256"
+max = 12288.0

@@ -30,3 +30,8 @@ figure = "outline_aspect"
 value = "die_width_um / die_height_um"
 min = 1.39
 max = 1.41
+
+[[goal]]
+figure = "tracking_frame_cycles"
+value = "bench_estimate_interval * 256"
+max = 12288.0

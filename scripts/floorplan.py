@@ -23,6 +23,8 @@ ENGINE_UTILIZATION = 0.52
 ENGINE_ASPECT = 1.4
 BANK_HALO_X = 10.08
 BANK_HALO_Y = 3.78
+# fences of the window and the lanes, at this density of their own cells
+FENCE_UTILIZATION = 0.6
 ENGINE_PIN_GROUPS = [
     r"in_",
     r"ctl_",
@@ -73,6 +75,15 @@ class Level:
                 continue
             width, height = self.size(master)
             area += width * height
+        return area
+
+    def unit_area(self, prefix):
+        area = 0.0
+        for inst in self.block.getInsts():
+            master = inst.getMaster()
+            if inst.getName().startswith(prefix) and not master.getName().startswith("sg13g2_buf_"):
+                width, height = self.size(master)
+                area += width * height
         return area
 
     def macros(self):
@@ -165,6 +176,35 @@ def engine(level):
     for m, (x, y, orientation) in places.items():
         tcl.append(f"place_macro -macro_name u_store/u_bank{m}/u_macro -location {{{um(x)} {um(y)}}} "
                    f"-orientation {orientation} -exact")
+    tcl.append("")
+
+    # the window between the northern banks, the four lanes as one block under it, so that every tap
+    # wire stays short
+    gap = (places[0][0] + bank_width + BANK_HALO_X, places[1][0] - BANK_HALO_X)
+    window_height = snap_up(level.unit_area("u_window/") / FENCE_UTILIZATION / (gap[1] - gap[0]), ROW_Y)
+    lanes_area = level.unit_area("g_lane\\[") / FENCE_UTILIZATION
+    lanes_width = snap_up(min(core_width - 2 * 150.0, lanes_area / 250.0), SITE_X)
+    lanes_height = snap_up(lanes_area / lanes_width, ROW_Y)
+    lanes_x = snap_down((core[0] + core[2] - lanes_width) / 2, SITE_X)
+    lanes_top = north_y - BANK_HALO_Y
+    fences = {
+        "window": ("u_window/", (gap[0], core[3] - window_height, gap[1], core[3])),
+        "lanes": ("g_lane\\[", (lanes_x, lanes_top - lanes_height, lanes_x + lanes_width, lanes_top)),
+    }
+    tcl.append("# window and lanes fenced")
+    for name, (prefix, box) in fences.items():
+        corners = " ".join(str(round(value * level.dbu)) for value in box)
+        tcl += [
+            f"set region [odb::dbRegion_create $block {name}_fence]",
+            "$region setRegionType EXCLUSIVE",
+            f"odb::dbBox_create $region {corners}",
+            f"set group [odb::dbGroup_create $region {name}_group]",
+            "foreach inst [$block getInsts] {",
+            f"  if {{[string first {{{prefix}}} [$inst getName]] == 0}} {{",
+            "    $group addInst $inst",
+            "  }",
+            "}",
+        ]
     tcl.append("")
 
     tcl.append("# signal pins on the south edge between the southern banks")

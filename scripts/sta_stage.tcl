@@ -11,6 +11,7 @@ if {$level eq "lombok_ste"} {
   read_liberty build/flow/results/ihp-sg13g2/ste_engine/base/ste_engine_slow.lib
 }
 read_db $results/$::env(STE_STAGE).odb
+source build/platform/ihp-sg13g2/setRC.tcl
 set built [regexp {^[456]_} $::env(STE_STAGE)]
 set ::clock_tree_built $built
 read_sdc constraints/${level}_func.sdc

@@ -803,6 +803,13 @@ signal pins are on the south edge, between the southern macros. The engine
 routes on Metal1 to Metal5, with a Metal5 and TopMetal1 grid, Metal5 straps
 across the macros' Metal4 supply pins, and supply pins on TopMetal1.
 
+The window is fenced between the northern macros, against the north edge, and
+the lanes are fenced as one block under it, so that the taps reach every lane
+over about the same short distance. Both fences are sized for 60% density of
+their own cells. The placer puts the reference-energy unit's tap registers
+between the window and the lanes, the kernel buffer to the west, and the sum
+output between the lanes and the pins.
+
 Top
 ~~~
 
@@ -855,6 +862,10 @@ Budgets
    * - static IR drop
      - 3% per rail
      - 1.5% in each engine and 1.5% at the top
+   * - cells at synthesis, buffers aside
+     - 1.5 times the plan of 41,000 an engine and 34,000 at the top
+     - at 4 lanes about 31,000 an engine and 42,600 at the top, the second
+       normalizer pipe included
 
 Memory map for memory test
 --------------------------

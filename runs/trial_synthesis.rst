@@ -88,3 +88,118 @@ and square registers. At 4 lanes the engine is about 9,800 cells under
 release 1.1 at 3, and 464,668 um2 is above the 435,000 um2 that this release
 was held to. ``LANES`` stays 3 in this release, and the 4-lane figure is for
 the next decision.
+
+Release 1.3 at 4 lanes
+----------------------
+
+Both levels were synthesized by the flow (``make engine-synthesis`` and
+``make top-synthesis``) from commit 0b080ad, where ``LANES`` is 4 and the
+top's normalizer has its second pipe. Release 1.2 is the synthesis of make
+signoff 5 on fab34e0. Cells and area come from ``scripts/unit_cells.py``,
+without buffers and macros.
+
+.. list-table:: Engine
+   :header-rows: 1
+
+   * - unit
+     - cells, 1.2
+     - area um2, 1.2
+     - cells, 1.3
+     - area um2, 1.3
+   * - each lane
+     - 3,390
+     - 38,972
+     - 3,397
+     - 39,231
+   * - ``u_energy``
+     - 7,598
+     - 94,382
+     - 7,700
+     - 98,174
+   * - ``u_sum_output``
+     - 3,064
+     - 63,157
+     - 2,257
+     - 56,454
+   * - ``u_window``
+     - 2,765
+     - 41,927
+     - 2,788
+     - 43,677
+   * - ``u_kernel_buffer``
+     - 2,005
+     - 50,987
+     - 2,005
+     - 50,987
+   * - ``u_ingress``
+     - 1,086
+     - 26,651
+     - 1,086
+     - 26,651
+   * - ``u_sequencer``
+     - 872
+     - 15,870
+     - 851
+     - 15,681
+   * - ``u_store``
+     - 387
+     - 15,805
+     - 387
+     - 15,805
+   * - total
+     - 27,961
+     - 425,893
+     - 30,676
+     - 464,552
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - unit
+     - cells, 1.2
+     - area um2, 1.2
+     - cells, 1.3
+     - area um2, 1.3
+   * - ``u_normalizer``
+     - 12,140
+     - 153,995
+     - 20,339
+     - 248,965
+   * - ``u_column_merge0`` and ``1``
+     - 10,543
+     - 252,007
+     - 10,542
+     - 252,006
+   * - ``u_peak_fit``
+     - 6,088
+     - 95,391
+     - 6,321
+     - 97,525
+   * - ``u_center_merge``
+     - 2,047
+     - 32,902
+     - 2,047
+     - 32,902
+   * - ``u_link_ingress``
+     - 931
+     - 26,352
+     - 931
+     - 26,352
+   * - other units
+     - 2,397
+     - 52,823
+     - 2,390
+     - 52,710
+   * - total
+     - 34,146
+     - 613,470
+     - 42,570
+     - 710,460
+
+The fourth lane adds 39,231 um2. The sum output keeps eight entries at both
+lane counts and came out 807 cells smaller at 4 lanes, where its pointers
+step by four in eight; that cause was not traced further. The second normalizer
+pipe adds 8,199 cells at the top. The specification's planned sizes at 4
+lanes follow from these figures: about 31,000 cells an engine and 42,600 at
+the top. The sign-off size check holds each level to 1.5 times its locked
+plan (41,000 and 34,000 cells), which both figures meet.

@@ -438,3 +438,23 @@ probe-energy:
 
 probe-energy-failure:
 	scripts/probe_energy.sh --failure
+
+# the cadence model against one engine's pass timing in the RTL, in Icarus at 3 and 4 lanes
+CADENCE_OUT ?= build/cadence_compare
+
+.PHONY: cadence-compare cadence-compare-failure
+cadence-compare:
+	$(PYTHON) scripts/compare_cadence.py --out $(CADENCE_OUT)
+
+# the model with the former count, three cycles after a pass's end at every lane count, must disagree
+cadence-compare-failure:
+	mkdir -p $(CADENCE_OUT)/old_count
+	if $(PYTHON) scripts/compare_cadence.py $$(cat tests/cases/cadence_old_count/options.txt) \
+	    --out $(CADENCE_OUT)/old_count > $(CADENCE_OUT)/old_count/compare.log 2>&1; then \
+	  echo "FAIL: compare_cadence.py accepted tests/cases/cadence_old_count"; exit 1; fi
+	while read -r expected; do \
+	  grep -qE "$$expected" $(CADENCE_OUT)/old_count/compare.log || \
+	    { echo "FAIL: compare_cadence.py missed '$$expected'"; cat $(CADENCE_OUT)/old_count/compare.log; exit 1; }; \
+	done < tests/cases/cadence_old_count/expected.txt
+	@echo "compare_cadence.py rejects tests/cases/cadence_old_count:"
+	@grep "^CADENCE FAIL" $(CADENCE_OUT)/old_count/compare.log

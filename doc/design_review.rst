@@ -11,7 +11,8 @@ the specification while it was written. Rows T1 to T5 come from the review of
 the sum path after trial placement of the top, which replaced the whole-kernel
 queues by a beat-by-beat merge. Rows U1 to U3 come from the review of the
 reference-energy change of release 1.2, which moved the squares out of the
-lanes.
+lanes. Rows V1 to V4 come from the review of the speed grade of release 1.3,
+which runs four lanes an engine.
 
 Test names are runs of the top-level testbench (``+test=NAME``), which signoff's
 bench check executes.
@@ -274,3 +275,45 @@ bench check executes.
      - area by unit at synthesis after each step, ``runs/area_recovery.rst``:
        543,837 um2 in release 1.1, 446,195 with the squares shared, 425,873 in
        the release
+   * - V1
+     - Kernel ``k``'s last pass ends in cycle ``T`` and kernel ``k + 1``'s pass
+       0 starts in ``T + 1``. Four squarers are busy in every cycle of pass 0,
+       while the walk must square the entering samples of window positions 8
+       to 11 in ``T + 2`` to ``T + 5``, and the sum output writes the first of
+       those energies in ``T + 4``. With four squarers that ``Er`` is late or
+       pass 0 is held, and the 48-cycle cadence is lost.
+     - low
+     - Five squarers at every lane count, four for the full sums of pass 0
+       and one for the previous pass's walk, as the specification and the RTL
+       already have.
+     - ``workload`` at 4 lanes with ``estimate_interval`` 48.000 and no cycle
+       of ``bf_valid`` low, on the RTL and, at sign-off, on both final
+       netlists; the back-to-back line changes of the locked runs, which the
+       energy probe counts
+   * - V2
+     - The planned 34,000 cells at the top came from release 1.0's trial less
+       one normalizer pipe, and the second pipe at 4 lanes adds it back.
+     - low
+     - The planned top size at 4 lanes is that of its synthesis, 42,570 cells
+       (specification, section Budgets).
+     - synthesis of both levels at 4 lanes by unit in
+       ``runs/trial_synthesis.rst``; the size check at both levels
+   * - V3
+     - The cadence model counted a pass three cycles after its end at every
+       lane count, while the RTL counts it ``N + 3`` cycles after, seven at 4
+       lanes, so the model showed the sum output more slack than the design
+       has.
+     - low
+     - The cadence model counts a pass ``N + 3`` cycles after its end.
+     - ``make cadence-compare``, which compares the model with the RTL's pass
+       timing at 3 and 4 lanes, and ``make cadence-compare-failure``
+   * - V4
+     - 256 kernels at 48 cycles are exactly 12,288 cycles, so a single stall
+       cycle per engine in the workload gives 48.004 and misses the tracking
+       frame.
+     - low
+     - None in the design, since the requirement is exact. A stall seen in the
+       workload is traced to its cause.
+     - ``workload``'s ``estimate_interval`` and ``bf_valid`` count on the RTL
+       and both final netlists, and the goal ``tracking_frame_cycles`` at
+       both levels

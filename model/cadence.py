@@ -1,3 +1,4 @@
+import argparse
 import random
 import sys
 from dataclasses import dataclass, field
@@ -5,12 +6,17 @@ from dataclasses import dataclass, field
 ENGINES = 4
 POSITIONS = 12
 PASS_CYCLES = 16
-RESULT_LATENCY = 3
+CROSS_LATENCY = 3
 SKEW = 3
 NORMALIZER_STAGES = 9
 FIT_QUEUE = 4
 KERNELS = 48
 HOLD_START = 1000
+
+
+def result_latency(lanes):
+    # the sum output counts a pass once its last energy is written, one lag a cycle after the cross products
+    return CROSS_LATENCY + lanes
 
 
 @dataclass
@@ -23,18 +29,68 @@ class Beat:
 class Engine:
     lanes: int
     start: int
+    latency: int = None
     next_pass: int = 0
     results: list = field(default_factory=list)
+    passes: list = field(default_factory=list)
     count: int = 0
     reserved: int = 0
     sent: int = 0
     ready_q: bool = False
     port: Beat = None
     stalls: int = 0
+    room_lost: bool = False
+    room_since: int = 0
+    margin: int = None
+
+    def __post_init__(self):
+        if self.latency is None:
+            self.latency = result_latency(self.lanes)
 
     def entries(self):
         # two passes of lag sums, and two more at three lanes, where a pair spans two passes
         return 2 * self.lanes + 2 if self.lanes % 2 else 2 * self.lanes
+
+    # reserved counts held entries and those of passes still in the lanes
+    def room(self):
+        return self.reserved + self.lanes <= self.entries()
+
+    def sending(self):
+        return self.ready_q and self.count >= 2
+
+    def due(self, cycle):
+        return cycle >= self.start and cycle >= self.next_pass
+
+    # margin is the fewest cycles that room was back before a start that had once lacked it
+    def clock(self, cycle, number, ready, send, start):
+        if not self.room():
+            self.room_lost = True
+            self.room_since = cycle + 1
+        elif start and self.room_lost:
+            waited = cycle - self.room_since
+            self.margin = waited if self.margin is None else min(self.margin, waited)
+            self.room_lost = False
+
+        self.port = None
+        if send:
+            self.port = Beat(number, self.sent % 6)
+            self.sent += 1
+            self.count -= 2
+            self.reserved -= 2
+
+        while self.results and self.results[0] <= cycle:
+            self.results.pop(0)
+            self.count += self.lanes
+
+        # a pass decided in this cycle runs in the next PASS_CYCLES
+        if start:
+            end = cycle + PASS_CYCLES
+            self.reserved += self.lanes
+            self.results.append(end + self.latency)
+            self.passes.append((cycle, end, end + self.latency))
+            self.next_pass = end
+
+        self.ready_q = ready
 
 
 @dataclass
@@ -61,9 +117,9 @@ class Stage:
             self.last = index
 
 
-def simulate(lanes, pipes, divide_interval, depth=4, hold=0, seed=1):
+def simulate(lanes, pipes, divide_interval, depth=4, hold=0, seed=1, latency=None):
     rng = random.Random(seed)
-    engines = [Engine(lanes, start=rng.randint(0, SKEW)) for _ in range(ENGINES)]
+    engines = [Engine(lanes, start=rng.randint(0, SKEW), latency=latency) for _ in range(ENGINES)]
     capture = [None] * ENGINES
     buffers = [[] for _ in range(ENGINES)]
     sum_ready = [False] * ENGINES
@@ -83,8 +139,10 @@ def simulate(lanes, pipes, divide_interval, depth=4, hold=0, seed=1):
         if min(len(times) for times in estimates) >= KERNELS:
             break
 
-        # engine sum outputs send a pair while their registered ready is high
-        sends = [engine.ready_q and engine.count >= 2 for engine in engines]
+        # engine sum outputs send a pair while their registered ready is high, and a pass starts only
+        # on room counted before this cycle's send
+        sends = [engine.sending() for engine in engines]
+        starts = [engine.due(cycle) and engine.room() for engine in engines]
 
         # column merges take from the buffers, the center merge from the columns
         column_index = [columns[c].select([bool(buffers[c]), bool(buffers[c + 2])]) for c in range(2)]
@@ -136,57 +194,55 @@ def simulate(lanes, pipes, divide_interval, depth=4, hold=0, seed=1):
             figures["buffer"] = max(figures["buffer"], len(buffers[e]))
             figures["overflow"] += len(buffers[e]) > depth
             capture[e] = engine.port
-            engine.ready_q = sum_ready[e]
-            sum_ready[e] = ready_next[e]
 
         for e, engine in enumerate(engines):
-            engine.port = None
-            if sends[e]:
-                engine.port = Beat(e, engine.sent % 6)
-                engine.sent += 1
-                engine.count -= 2
-                engine.reserved -= 2
-            while engine.results and engine.results[0] <= cycle:
-                engine.results.pop(0)
-                engine.count += lanes
-            if cycle >= engine.start and cycle >= engine.next_pass:
-                if engine.reserved + lanes <= engine.entries():
-                    engine.reserved += lanes
-                    engine.results.append(cycle + PASS_CYCLES + RESULT_LATENCY)
-                    engine.next_pass = cycle + PASS_CYCLES
-                else:
-                    engine.stalls += 1
+            if engine.due(cycle) and not starts[e]:
+                engine.stalls += 1
+            engine.clock(cycle, e, sum_ready[e], sends[e], starts[e])
+            sum_ready[e] = ready_next[e]
 
     span = sum(times[-1] - times[0] for times in estimates if len(times) > 1)
     steps = sum(len(times) - 1 for times in estimates if len(times) > 1)
     figures["estimate_interval"] = span / steps if steps else float("inf")
     figures["stalls"] = sum(engine.stalls for engine in engines)
+    margins = [engine.margin for engine in engines if engine.margin is not None]
+    figures["margin"] = min(margins) if margins else None
     # a held result stream only has to lose nothing
     cadence = figures["estimate_interval"] * lanes <= 192 and figures["stalls"] == 0
     figures["pass"] = figures["overflow"] == 0 and (cadence or hold > 0)
     return figures
 
 
-def report(lanes, pipes, divide_interval, depth=4, hold=0):
-    figures = simulate(lanes, pipes, divide_interval, depth, hold)
+def report(lanes, pipes, divide_interval, depth=4, hold=0, latency=None):
+    figures = simulate(lanes, pipes, divide_interval, depth, hold, latency=latency)
     verdict = "pass" if figures["pass"] else "FAIL"
     held = f", divide held {hold} cycles" if hold else ""
     print(f"{lanes} lanes, {pipes} pipe{'s' if pipes > 1 else ''}, divide every {divide_interval}, "
           f"buffer {depth}{held}: estimate_interval {figures['estimate_interval']:.3f}, "
           f"x lanes {figures['estimate_interval'] * lanes:.1f}, engine stall cycles {figures['stalls']}, "
+          f"sum output margin {'none' if figures['margin'] is None else figures['margin']}, "
           f"buffer up to {figures['buffer']}, overflows {figures['overflow']}, "
           f"fit queue up to {figures['queue']}, {verdict}")
     return figures["pass"]
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--result-latency", type=int, metavar="CYCLES",
+                        help="cycles from a pass's end to its count in the sum output (default: lanes + 3)")
+    latency = parser.parse_args().result_latency
+
+    counted = f"{latency}" if latency is not None else f"lanes + {CROSS_LATENCY}"
     print(f"{ENGINES} engines started within {SKEW} cycles, {KERNELS} kernels each, "
-          f"{NORMALIZER_STAGES} normalizer stages, queue of {FIT_QUEUE} ahead of the divide")
-    nominal = [report(3, 1, 7), report(4, 2, 7), report(6, 2, 7), report(3, 1, 7, hold=500),
-               report(6, 2, 7, hold=500)]
+          f"{NORMALIZER_STAGES} normalizer stages, queue of {FIT_QUEUE} ahead of the divide, "
+          f"a pass counted {counted} cycles after its end")
+    nominal = [report(3, 1, 7, latency=latency), report(4, 2, 7, latency=latency),
+               report(6, 2, 7, latency=latency), report(3, 1, 7, hold=500, latency=latency),
+               report(6, 2, 7, hold=500, latency=latency)]
 
     # each of these must fail, or the model could not show a fault
-    controls = [report(6, 1, 7), report(6, 2, 9), report(6, 2, 7, depth=3, hold=500)]
+    controls = [report(6, 1, 7, latency=latency), report(6, 2, 9, latency=latency),
+                report(6, 2, 7, depth=3, hold=500, latency=latency)]
 
     if not all(nominal) or any(controls):
         print("cadence: FAILED")

@@ -62,6 +62,7 @@ OWN_VARIABLES = {
     "STE_SCAN_CHAINS": "floorplan",
     "STE_SCAN_PORTS": "floorplan",
     "STE_SDC_FILE": "cts",
+    "STE_CLOCK_FANOUT_TCL": "cts",
     "STE_ABSTRACT_TCL": "generate_abstract",
     "STE_VIEW_SDC": "generate_abstract",
     "PRE_FILLCELL_TCL": "fillcell",

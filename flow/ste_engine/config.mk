@@ -40,7 +40,8 @@ export STE_SDC_FILE = $(SDC_FILE)
 # sign-off reads max RC (nominal times 1.12) at slow and min RC at fast, which the flow's nominal extraction
 # does not see: engine place 3 missed setup by 0.43 ns and hold by 0.02 ns at sign-off after meeting both here
 export SETUP_SLACK_MARGIN = 0.35
-export HOLD_SLACK_MARGIN = 0.1
+# the 4-lane engine's store writes read 0.15 ns less hold at sign-off than the flow's 0.1 ns
+export HOLD_SLACK_MARGIN = 0.2
 # no rebuffer move in the tree and global-route repairs: in engine route r12e it strung 24 buffers in
 # series on a lane's add while another endpoint stayed short of the margin, and the stage crashed
 export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,split

@@ -63,6 +63,16 @@ CENTER_SHORT_FRAMES = 2
 RISING_STEP = 5
 FALLING_STEP = 6
 
+# the centers-inside case climbs at the window edge like the centers case until its centers are within
+# INSIDE_NEAR samples of a limit, then keeps its peaks inside the window, so the fit runs at centers near
+# and at -128 and 127. A center rises at most 5 samples a frame, so tracking frame 26 is the first that can
+# search at 127. Only one rising and one falling line of each engine carry data (INSIDE_GROUPS), because
+# blank lines cost an event-driven simulator little time.
+INSIDE_FRAMES = 27
+INSIDE_NEAR = 4
+INSIDE_GROUPS = (2, 5)
+BLANK_SHIFT = SAMPLES
+
 # full-scale samples, the margin of source samples past each end of a line, which the tracking lines of
 # the full-scale case shift into, and the step of each line's shift from one tracking frame to the next
 FULL_LOW = -32768
@@ -327,6 +337,47 @@ def centers(tracking_frames):
                 row.append((0, max(model.CENTER_MIN, -FALLING_STEP * frame) - model.CENTER_POSITION))
         plan.append(row)
     return [scene.reference()], plan, [0] + list(range(1, tracking_frames + 1))
+
+
+# a center off its limit returns to it, and one at the limit moves anywhere within INSIDE_NEAR of it;
+# the peak position runs through that range by line and frame
+def inside_position(line, frame, center):
+    if rising(line):
+        low = model.CENTER_MAX - center + model.CENTER_POSITION
+        if center == model.CENTER_MAX:
+            low -= INSIDE_NEAR
+        low, high = max(1, low), model.POSITIONS - 2
+    else:
+        high = model.CENTER_MIN - center + model.CENTER_POSITION
+        if center == model.CENTER_MIN:
+            high += INSIDE_NEAR
+        low, high = 1, min(model.POSITIONS - 2, high)
+    return low + (3 * line + 7 * frame) % (high - low + 1)
+
+
+def centers_inside():
+    scene = Scene(727)
+    last_lag = model.POSITIONS - 1 - model.CENTER_POSITION
+    active = [line // 4 in INSIDE_GROUPS for line in range(LINES)]
+    plan = [[(0, 0 if active[line] else BLANK_SHIFT) for line in range(LINES)]]
+    reached = [0] * LINES
+    for frame in range(INSIDE_FRAMES):
+        row = []
+        for line in range(LINES):
+            center = reached[line]
+            if not active[line]:
+                row.append((0, BLANK_SHIFT))
+                continue
+            if rising(line) and center < model.CENTER_MAX - INSIDE_NEAR:
+                lag = last_lag
+            elif not rising(line) and center > model.CENTER_MIN + INSIDE_NEAR:
+                lag = -model.CENTER_POSITION
+            else:
+                lag = inside_position(line, frame, center) - model.CENTER_POSITION
+            row.append((0, center + lag))
+            reached[line] = min(model.CENTER_MAX, max(model.CENTER_MIN, center + lag))
+        plan.append(row)
+    return [scene.reference()], plan, [0] + list(range(1, INSIDE_FRAMES + 1))
 
 
 # random signs at full scale, with blocks, hops and whole lines of one full-scale value, line ends at
@@ -603,6 +654,35 @@ def check_centers_short(frames, tracking, tables):
     return lines, ["centers inside the limits"] if any(reached.values()) else []
 
 
+def near_limit(center):
+    if center >= model.CENTER_MAX - INSIDE_NEAR:
+        return model.CENTER_MAX
+    if center <= model.CENTER_MIN + INSIDE_NEAR:
+        return model.CENTER_MIN
+    return None
+
+
+def check_centers_inside(frames, tracking, tables):
+    results = [result for estimates, _ in tracking for row in estimates for result in row]
+    inside = [r for r in results if r.valid and not r.edge and near_limit(r.center) is not None]
+    lines = []
+    failures = []
+    for limit in (model.CENTER_MIN, model.CENTER_MAX):
+        near = [r for r in inside if near_limit(r.center) == limit]
+        divided = [r for r in near if 2 * r.rho[r.peak] != r.rho[r.peak - 1] + r.rho[r.peak + 1]]
+        fitted = [r for r in near if r.refinement != 0]
+        at_limit = [r for r in near if r.center == limit]
+        limited = [r for r in near if (r.displacement + 32) >> 6 != r.new_center]
+        lines.append(f"peaks inside the window at centers within {INSIDE_NEAR} of {limit}: {len(near)}, "
+                     f"at {limit}: {len(at_limit)}, positions {sorted({r.peak for r in near})}, "
+                     f"refinements {min((r.refinement for r in near), default=0)} to "
+                     f"{max((r.refinement for r in near), default=0)} ({len(divided)} divided, {len(fitted)} not 0), "
+                     f"new center limited {len(limited)}")
+        if not near or not at_limit or not fitted or not limited:
+            failures.append(f"interior peaks near center {limit}")
+    return lines, failures
+
+
 def check_full_scale(frames, tracking, tables):
     reference = np.array(frames[0])
     track = np.array(frames[1:])
@@ -649,6 +729,7 @@ def emit_schedule(name, rows):
     write(directory, "schedule.hex", hex_lines(rows, 8))
     print(f"case {name}: {len(rows)} link schedule rows")
     print()
+    return []
 
 
 def emit(name, frames, tags, extra_check=None, peaks=False):
@@ -723,22 +804,51 @@ def show_unfitted():
     return 1 if failures else 0
 
 
+# the centers-inside check on the centers case, whose kernels reach both limits with every peak at the
+# window edge, which it must reject
+def show_edge_centers():
+    sources, plan, tags = centers(CENTER_FRAMES)
+    frames = expand(sources, plan)
+    tracking, tables = run(frames, tags)
+    lines, failures = check_centers_inside(frames, tracking, tables)
+    for text in lines:
+        print(text)
+    for text in failures:
+        print(f"case centers under the centers-inside check: missing {text}")
+    return 1 if failures else 0
+
+
 def main():
     if sys.argv[1:] == ["--unfitted"]:
         return show_unfitted()
+    if sys.argv[1:] == ["--edge-centers"]:
+        return show_edge_centers()
+    cases = [
+        ("workload", lambda: emit("workload", *workload())),
+        ("short", lambda: emit("short", *single_frame(202, 1), check_single)),
+        ("ensembles", lambda: emit("ensembles", *ensembles(), check_ensembles)),
+        ("blanked", lambda: emit("blanked", *blanked(), check_blanked)),
+        ("tags", lambda: emit("tags", *single_frame(303, 0x2A), check_single)),
+        ("sum_path", lambda: emit("sum_path", *sum_path(), check_sum_path, peaks=True)),
+        ("exact_seed", lambda: emit("exact_seed", *exact_seed(), check_exact_seed)),
+        ("centers", lambda: emit_planned("centers", *centers(CENTER_FRAMES), check_centers)),
+        ("centers_short", lambda: emit_planned("centers_short", *centers(CENTER_SHORT_FRAMES), check_centers_short)),
+        ("centers_inside", lambda: emit_planned("centers_inside", *centers_inside(), check_centers_inside)),
+        ("full_scale", lambda: emit_planned("full_scale", *full_scale(), check_full_scale)),
+        ("sum_path", lambda: emit_schedule("sum_path", sweep_schedule())),
+        ("sum_path_spread", lambda: emit_schedule("sum_path_spread", spread_schedule())),
+    ]
+
+    # named cases only, when given
+    chosen = sys.argv[1:] or [name for name, _ in cases]
+    unknown = sorted(set(chosen) - {name for name, _ in cases})
+    if unknown:
+        print(f"gen_cases: no case {' '.join(unknown)}")
+        return 2
     failures = []
-    failures += emit("workload", *workload())
-    failures += emit("short", *single_frame(202, 1), check_single)
-    failures += emit("ensembles", *ensembles(), check_ensembles)
-    failures += emit("blanked", *blanked(), check_blanked)
-    failures += emit("tags", *single_frame(303, 0x2A), check_single)
-    failures += emit("sum_path", *sum_path(), check_sum_path, peaks=True)
-    failures += emit("exact_seed", *exact_seed(), check_exact_seed)
-    failures += emit_planned("centers", *centers(CENTER_FRAMES), check_centers)
-    failures += emit_planned("centers_short", *centers(CENTER_SHORT_FRAMES), check_centers_short)
-    failures += emit_planned("full_scale", *full_scale(), check_full_scale)
-    emit_schedule("sum_path", sweep_schedule())
-    emit_schedule("sum_path_spread", spread_schedule())
+    for name, build in cases:
+        if name in chosen:
+            failures += build()
 
     total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
     print(f"tests/cases: {total} bytes")

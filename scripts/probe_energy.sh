@@ -2,7 +2,8 @@
 # bench runs in Icarus, with tests/probes/energy_probe.sv counting the reference-energy extremes at the engines' ports
 # usage: scripts/probe_energy.sh [--extremes] PLUSARGS...   one run of the bench, or of the extremes bench
 #        scripts/probe_energy.sh --all [CONFIG]            every run of both benches, CONFIG naming the extremes bench's runs
-#        scripts/probe_energy.sh --failure                 the short centers case, where the probe must find no center limit
+#        scripts/probe_energy.sh --failure                 the short centers case, where the probe must find no center
+#                                                          limit and no interior peak near one
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,7 +11,7 @@ out=${PROBE_OUT:-build/probe_energy}
 jobs=${PROBE_JOBS:-4}
 figures=(center_min center_max zero_fill_low zero_fill_high line_change_back_to_back
          reference_sample_min reference_sample_max track_sample_min track_sample_max
-         reference_energy_max track_energy_max)
+         reference_energy_max track_energy_max fit_near_center_min fit_near_center_max)
 
 usage() {
   echo "usage: $0 [--extremes] PLUSARGS... | --all [CONFIG] | --failure" >&2
@@ -150,11 +151,11 @@ case "$mode" in
       echo "FAIL: the run on tests/cases/centers_short did not pass with every figure"
       exit 1
     fi
-    for figure in center_min center_max; do
+    for figure in center_min center_max fit_near_center_min fit_near_center_max; do
       grep -q "^PROBE FAIL: no run reaches $figure$" "$out/failure.log" \
         || { echo "FAIL: the probe found $figure in tests/cases/centers_short"; exit 1; }
     done
-    echo "the probe reports the missing center limits, as it must"
+    echo "the probe reports the missing center limits and interior peaks near them, as it must"
     ;;
 
   --all)

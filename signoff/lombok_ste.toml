@@ -116,9 +116,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flip-flops and are stitched into the declared chains after synthesis"
 
-# runs that reach the reference-energy extremes: centers at -128 and 127, full-scale samples and energies
+# runs that reach the reference-energy extremes: centers at -128 and 127, peaks inside the window near both
+# limits, full-scale samples and energies
 [[extra_bench]]
 top = "lombok_ste_extremes_tb"
 files = ["tests/benches/lombok_ste_extremes_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=centers", "+test=full_scale", "+test=full_scale +stalls +seed=2"]
+plusargs = ["+test=centers", "+test=full_scale", "+test=full_scale +stalls +seed=2", "+test=centers_inside"]

@@ -28,7 +28,7 @@ module lombok_ste_extremes_tb;
   localparam real HCLK_HALF_NS = 10.0;
   localparam int QUIET_LIMIT = 25000;
 
-  // a tracking frame takes 16,384 cycles at 3 lanes, so this leaves a fifth to spare
+  // a tracking frame takes 16,384 cycles at 3 lanes and 12,288 at 4, so this leaves a fifth to spare at 3
   localparam int FRAME_CYCLES_LIMIT = 20000;
 
   // clocks
@@ -524,6 +524,8 @@ module lombok_ste_extremes_tb;
     if (test_name == "centers") begin
       if (!$value$plusargs("case=%s", name)) name = "centers";
       run_case(name);
+    end else if (test_name == "centers_inside") begin
+      run_case("centers_inside");
     end else if (test_name == "full_scale") begin
       run_case("full_scale");
     end else begin

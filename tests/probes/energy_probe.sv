@@ -17,6 +17,9 @@ module energy_probe;
   localparam int LOW_FILL_CENTER = 5;
   localparam int HIGH_FILL_CENTER = -20;
 
+  // a center at most this far from a limit counts as near it
+  localparam int NEAR = 4;
+
   wire clk = `PROBE_BENCH.clk;
 
   // engine ports
@@ -69,6 +72,13 @@ module energy_probe;
                                   `PROBE_BENCH.dut.u_engine1.u_sequencer.running_line,
                                   `PROBE_BENCH.dut.u_engine0.u_sequencer.running_line};
 
+  // estimates as they enter the divide
+  wire fit_start = `PROBE_BENCH.dut.u_peak_fit.start;
+  wire fit_invalid = `PROBE_BENCH.dut.u_peak_fit.head_invalid;
+  wire fit_skip = `PROBE_BENCH.dut.u_peak_fit.head_skip;
+  wire [3:0] fit_position = `PROBE_BENCH.dut.u_peak_fit.head_index;
+  wire signed [7:0] fit_center = `PROBE_BENCH.dut.u_peak_fit.head_center;
+
   longint center_min = 0;
   longint center_max = 0;
   longint searched_min = 0;
@@ -84,6 +94,12 @@ module energy_probe;
   longint track_sample_max = 0;
   longint reference_energy_max = 0;
   longint track_energy_max = 0;
+  longint inside_min = 0;
+  longint inside_max = 0;
+  longint fitted_min = 0;
+  longint fitted_max = 0;
+  longint fitted_at_min = 0;
+  longint fitted_at_max = 0;
   logic [35:0] reference_energy_top = '0;
   logic [35:0] track_energy_top = '0;
 
@@ -108,6 +124,20 @@ module energy_probe;
   // the sequencer's registers change at the rising edge and the engine's inputs are taken there,
   // so sample between edges
   always @(negedge clk) begin
+    // interior peaks near a center limit, and those whose fit divides
+    if (fit_start === 1'b1 && fit_invalid === 1'b0 && fit_position !== 4'd0 && fit_position !== 4'd11) begin
+      if (int'(fit_center) <= int'($signed(CENTER_MIN)) + NEAR) begin
+        inside_min++;
+        if (fit_skip === 1'b0) fitted_min++;
+        if (fit_skip === 1'b0 && fit_center === CENTER_MIN) fitted_at_min++;
+      end
+      if (int'(fit_center) >= int'($signed(CENTER_MAX)) - NEAR) begin
+        inside_max++;
+        if (fit_skip === 1'b0) fitted_max++;
+        if (fit_skip === 1'b0 && fit_center === CENTER_MAX) fitted_at_max++;
+      end
+    end
+
     for (int engine = 0; engine < 4; engine++) begin
       // centers as the engine receives them
       if (rsp_valid[engine] === 1'b1) begin
@@ -173,6 +203,8 @@ module energy_probe;
              reference_sample_min, reference_sample_max, track_sample_min, track_sample_max);
     $display("PROBE largest Er %0d, at 2^35: %0d; largest Et %0d, at 2^35: %0d",
              reference_energy_top, reference_energy_max, track_energy_top, track_energy_max);
+    $display("PROBE interior peaks at centers within %0d of -128: %0d, fitted %0d, at -128 %0d; within %0d of 127: %0d, fitted %0d, at 127 %0d",
+             NEAR, inside_min, fitted_min, fitted_at_min, NEAR, inside_max, fitted_max, fitted_at_max);
     $display("PROBE center_min %0d", center_min);
     $display("PROBE center_max %0d", center_max);
     $display("PROBE zero_fill_low %0d", zero_fill_low);
@@ -184,6 +216,8 @@ module energy_probe;
     $display("PROBE track_sample_max %0d", track_sample_max);
     $display("PROBE reference_energy_max %0d", reference_energy_max);
     $display("PROBE track_energy_max %0d", track_energy_max);
+    $display("PROBE fit_near_center_min %0d", fitted_min);
+    $display("PROBE fit_near_center_max %0d", fitted_max);
   end
 
 endmodule

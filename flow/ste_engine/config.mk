@@ -46,6 +46,10 @@ export HOLD_SLACK_MARGIN = 0.2
 # series on a lane's add while another endpoint stayed short of the margin, and the stage crashed
 export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,split
 
+# the 4-lane engine missed setup by 0.53 ns and capacitance at sign-off on long window and store nets that met
+# the global route's estimates, so the routed layout is extracted, repaired and routed again as at the top
+export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/lombok_ste/eco.tcl
+
 # timing views and abstract, from the routed database
 export STE_ABSTRACT_TCL = $(PROJECT_ROOT)/scripts/write_abstract.tcl
 export STE_VIEW_SDC = $(SDC_FILE)

@@ -329,3 +329,46 @@ above. Survivor 3 loads the walk's delta register in every cycle. The second
 stage reads the register only in the cycle after a first-stage cycle of a
 preparation or a walk step, where both designs load it with the same value,
 so no port can show it, and it stays listed.
+
+Release 1.3
+-----------
+
+At 4 lanes the top's ``signoff run signoff/lombok_ste.toml --only
+lock,design,bench,coverage,mutants -j 4`` (working build of commit 3bd0a5f,
+with the extremes bench's four runs) passed the bars with 26 of 30 and 19 of
+20 caught:
+
+.. code-block:: text
+
+   survivor 3 (all): rtl/ste_ref_energy.sv:395: u_engine0.u_energy.walk_active stuck at 1 in 'prep_active | walk_active',
+                     in the logic of u_engine0.u_energy.u_delta_gate.enable
+   survivor 19 (all): rtl/ste_sync.sv:13: u_status_sync.u_core_active_sync.meta_q is never reset
+   survivor 24 (all): rtl/ste_sum_merge.sv:43: the value after 'end else if (clear) begin' stuck at 0, in the logic of u_center_merge.last_q
+   survivor 25 (all): rtl/ste_reset_sync.sv:22: u_engine0.u_reset_sync.test_mode inverted as the condition of
+                      'test_mode ? rst_n : release_q', in the logic of u_engine3.u_store.u_bank0.rst_n
+   survivor 105 (control): rtl/ste_center_server.sv:110: '!clear' stuck at 1, in the logic of u_center_server.write_push
+
+These are the five survivors of release 1.2, with the synchronizer's
+``meta_q`` drawn as number 19 instead of 18. Each argument above holds at 4
+lanes: survivor 3 concerns only when the delta register loads, which the
+walk's second stage reads in the same cycles at every lane count, and the
+other four lie outside the engines' lanes. Coverage was 100% of lines and
+branches.
+
+The engine's full sign-off of the working build (``signoff run
+signoff/ste_engine.toml``, folder ``build/signoff/ste_engine.s13c``, before
+the engine's routed repair, which leaves the RTL unchanged) caught 27 of 30
+and 19 of 20:
+
+.. code-block:: text
+
+   survivor 17 (all): rtl/ste_ref_energy.sv:64: u_energy.stream_high stuck at 1
+   survivor 19 (all): rtl/ste_ref_energy.sv:64: u_energy.stream_add is never reset
+   survivor 22 (all): rtl/ste_ref_energy.sv:76: 'stream_add & ~stream_load' stuck at 1 in
+                      'end else if (clear) begin', in the logic of u_energy.stream_end
+   survivor 105 (control): rtl/ste_sum_output.sv:62: '~clear' stuck at 1, in the logic of u_sum_output.send
+
+They are release 1.2's survivors 17, 19, 22 and 104. The arguments for 17,
+19 and 22 name pass cycles 1 to 18 of pass 0 and the read of ``Et`` in cycle
+``T + 3 + N``, which hold at ``N`` = 4 as at 3, and survivor 105 is the
+sum output's send during a clear, argued above as survivor 102.

@@ -49,6 +49,7 @@ export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,split
 # the 4-lane engine missed setup by 0.53 ns and capacitance at sign-off on long window and store nets that met
 # the global route's estimates, so the routed layout is extracted, repaired and routed again as at the top
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/lombok_ste/eco.tcl
+export STE_ECO_FULL_ROUTE = 1
 
 # timing views and abstract, from the routed database
 export STE_ABSTRACT_TCL = $(PROJECT_ROOT)/scripts/write_abstract.tcl

@@ -145,7 +145,9 @@ def main():
     parser.add_argument("--min-length", type=float, default=100.0)
     parser.add_argument("--source", default="the routed layout")
     parser.add_argument("--platform-rc", required=True, help="the platform's setRC.tcl")
+    parser.add_argument("--top-layer", default=LAYERS[-1], choices=LAYERS, help="the level's top routing layer")
     args = parser.parse_args()
+    LAYERS[:] = LAYERS[: LAYERS.index(args.top_layer) + 1]
 
     lengths, pins, spans = read_def(args.def_path)
     caps, resistance = read_spef(args.spef)

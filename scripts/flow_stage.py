@@ -66,7 +66,6 @@ OWN_VARIABLES = {
     "STE_ABSTRACT_TCL": "generate_abstract",
     "STE_VIEW_SDC": "generate_abstract",
     "PRE_FILLCELL_TCL": "fillcell",
-    "STE_ECO_FULL_ROUTE": "fillcell",
 }
 
 # written by the floorplan generator from inputs that are hashed already, or bookkeeping of make. ISSUE_VARIABLES

@@ -187,13 +187,8 @@ if {[llength $chained]} {
 # the global routes of the nets that the repairs leave alone are kept, so that the detailed router takes the same
 # paths again: top route 5 routed every net anew after the repair, and its worst setup path lost 0.36 ns at max RC
 # on longer wires (u_normalizer/valid_q[9] from 193 to 215 fF)
-# STE_ECO_FULL_ROUTE routes every net globally again after the repairs: in the engine, whose first global route
-# needed extra iterations to clear its overflow, the incremental route stopped on congestion (GRT-0232)
-set incremental [expr {![info exists ::env(STE_ECO_FULL_ROUTE)]}]
 source [file join [file dirname [info script]] .. fastroute.tcl]
-if {$incremental} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 set site [[lindex [$block getRows] 0] getSite]
 foreach name [lsort -unique $rejoined] {
   set inst [$block findInst $name]
@@ -251,11 +246,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched cells added, resized or moved"
-if {$incremental} {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-} else {
-  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 detailed_route {*}$route_args
 ste_antenna_rounds $antenna_rounds $route_args

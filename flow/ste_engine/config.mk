@@ -34,6 +34,10 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.62
+# the 4-lane engine met the global route's estimates and missed setup by 0.53 ns and capacitance at sign-off on
+# long Metal5 nets, whose extracted capacitance is twice the platform's figure, so the estimates take the layers'
+# fit to a routed engine at max RC
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/ste_engine/parasitics.tcl
 
 # clock tree
 export STE_SDC_FILE = $(SDC_FILE)
@@ -46,10 +50,6 @@ export HOLD_SLACK_MARGIN = 0.2
 # series on a lane's add while another endpoint stayed short of the margin, and the stage crashed
 export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,split
 
-# the 4-lane engine missed setup by 0.53 ns and capacitance at sign-off on long window and store nets that met
-# the global route's estimates, so the routed layout is extracted, repaired and routed again as at the top
-export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/lombok_ste/eco.tcl
-export STE_ECO_FULL_ROUTE = 1
 
 # timing views and abstract, from the routed database
 export STE_ABSTRACT_TCL = $(PROJECT_ROOT)/scripts/write_abstract.tcl

@@ -43,7 +43,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/ste_engine/parasitics.tcl
 export STE_SDC_FILE = $(SDC_FILE)
 # sign-off reads max RC (nominal times 1.12) at slow and min RC at fast, which the flow's nominal extraction
 # does not see: engine place 3 missed setup by 0.43 ns and hold by 0.02 ns at sign-off after meeting both here
-export SETUP_SLACK_MARGIN = 0.35
+# r13d met its margin of 0.35 ns at global route and missed by 0.24 ns at sign-off on the window's load select,
+# whose fanout trees of sg13g2_buf_1 the repair had left alone, so the repair works on every path within 0.8 ns
+export SETUP_SLACK_MARGIN = 0.8
+# capacitance and slew are repaired with a fifth to spare (r13d: 325 fF on store read data against 300)
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 # the 4-lane engine's store writes read 0.15 ns less hold at sign-off than the flow's 0.1 ns
 export HOLD_SLACK_MARGIN = 0.2
 # no rebuffer move in the tree and global-route repairs: in engine route r12e it strung 24 buffers in

@@ -56,6 +56,9 @@ export HOLD_SLACK_MARGIN = 0.2
 export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,split
 
 
+# routed repair of the nets whose drivers break the slew or capacitance limits at max RC
+export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/ste_engine/eco.tcl
+
 # timing views and abstract, from the routed database
 export STE_ABSTRACT_TCL = $(PROJECT_ROOT)/scripts/write_abstract.tcl
 export STE_VIEW_SDC = $(SDC_FILE)

@@ -65,27 +65,23 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 
-# only the nets of added, resized or moved cells are routed again
-set touched {}
+# only the nets of added, resized or moved cells get new global routes, but the detailed router cannot take up
+# its own wires again (DRT-1010 on 47 nets in the first try), so every signal net is routed again in detail
+# along its global route
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr touched
   }
 }
-dict for {name net} $touched {
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {![$net isSpecial] && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: $touched cells added, resized or moved"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route {*}$route_args
 

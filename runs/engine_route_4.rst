@@ -31,7 +31,18 @@ layouts were signed off with ``signoff run signoff/ste_engine.toml -j 4``.
    * - r13d
      - 8a12292
      - no routed repair; estimates from the layers' fit at max RC
-     - see below
+     - setup -0.240 ns on the same load-select path (2 endpoints), 325 fF on
+       store read data
+   * - r13e
+     - b1b9a79
+     - setup repair margin 0.8 ns, capacitance and slew margins of 20%
+     - setup and hold met (run stopped after its timing and electrical
+       checks); one tap driver at 303.5 fF of 300
+   * - r13f
+     - 7657db0
+     - r13e with a routed repair of slew and capacitance only
+     - ``SIGNOFF PASS ste_engine: 29 passed`` with ``--record``, setup
+       +0.110 ns, hold +0.144 ns (fast)
 
 r13a. The repair and clock buffers that the flow adds after the floorplan
 join no fence group, so detailed placement put every one of them outside the
@@ -61,4 +72,52 @@ the engine.
 r13d keeps the flow of r13b and gives every stage the fitted layer
 parasitics (``flow/ste_engine/parasitics.tcl``, written by
 ``scripts/fit_parasitics.py`` from r13c's layout), so that the repairs see the
-long nets at their sign-off load.
+long nets at their sign-off load. The load-select path still lost 0.65 ns
+between the global route's reading (+0.416 ns) and sign-off, so r13e repairs
+every path within 0.8 ns at the tree stage and global route, and slew and
+capacitance with a fifth to spare. That met timing, with 0.632 ns left at
+global route.
+
+r13e's one capacitance miss is ``taps[31]``, which a ``sg13g2_mux2_1`` in the
+window drives to two lanes and the energy unit. r13f adds a routed repair of
+slew and capacitance alone (``flow/ste_engine/eco.tcl``): the layout is
+extracted and scaled to max RC, ``repair_design`` works with a margin of 10%
+while the port nets are kept, and every signal net is routed again in detail
+along its global route. Its first form routed only the repaired nets again and
+stopped on the router's own wires (``DRT-1010``), as the top's repair had.
+
+r13f's repair found three capacitance and three fanout misses at max RC and
+inserted three buffers, 29 cells being added, resized or moved. Its sign-off
+(``signoff run signoff/ste_engine.toml -j 4 --record``, folder
+``build/signoff/ste_engine.s13g``) passed every check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r12h, make signoff 5)
+     - r13f
+   * - setup, hold (fast)
+     - +0.126 ns, +0.060 ns
+     - +0.110 ns, +0.144 ns
+   * - cells at synthesis (sign-off's count)
+     - 29,631
+     - 32,361
+   * - cell area after routing
+     - 620,441 um2
+     - 728,979 um2 (69.2% of the core)
+   * - power, workload
+     - 29.1 mW
+     - 34.5 mW
+   * - static IR drop
+     - 0.31%
+     - 0.18%
+   * - clock slew, port skew
+     - 67.8 ps, 0.125 ns
+     - 102.6 ps, 0.193 ns
+   * - tracking frame
+     - 16,384 cycles
+     - 12,288 cycles
+
+The hold margin of 0.2 ns put 3,813 hold buffers in at the tree stage (6.3% of
+the cell area), most of them on scan paths. It was not tuned further.

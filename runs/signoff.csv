@@ -16,20 +16,21 @@ lombok_ste,setup_slack_ns,0.559372
 lombok_ste,synth_cells,36037
 lombok_ste,timed_endpoints,32823
 lombok_ste,wire_length_um,2.94973e+06
-ste_engine,bench_cycles,41565
-ste_engine,bench_estimate_interval,64
-ste_engine,bench_lanes,3
-ste_engine,cell_area_um2,620441
-ste_engine,core_area_um2,1.43787e+06
-ste_engine,die_area_um2,1.4584e+06
-ste_engine,excepted_endpoints,336
+ste_engine,bench_cycles,33371
+ste_engine,bench_estimate_interval,48
+ste_engine,bench_lanes,4
+ste_engine,cell_area_um2,728979
+ste_engine,core_area_um2,1.51384e+06
+ste_engine,die_area_um2,1.53491e+06
+ste_engine,excepted_endpoints,328
 ste_engine,exceptions,6
-ste_engine,hold_slack_ns,0.059755
+ste_engine,hold_slack_ns,0.144286
 ste_engine,max_delays_ns,8.695
-ste_engine,outline_aspect,1.40012
+ste_engine,outline_aspect,1.40003
 ste_engine,period_ns,8.695
-ste_engine,power_mw,29.0861
-ste_engine,setup_slack_ns,0.125894
-ste_engine,synth_cells,29631
-ste_engine,timed_endpoints,18392
-ste_engine,wire_length_um,1.72629e+06
+ste_engine,power_mw,34.4917
+ste_engine,setup_slack_ns,0.109564
+ste_engine,synth_cells,32361
+ste_engine,timed_endpoints,19470
+ste_engine,tracking_frame_cycles,12288
+ste_engine,wire_length_um,2.10112e+06

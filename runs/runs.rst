@@ -322,6 +322,26 @@ global route. DRC is not counted before routing.
      - 0
      - 0 at both levels
      - SIGNOFF PASS at both levels, die 7.456 mm2
+   * - `adder mapping and engine placements E0 to E5 <adder_mapping.rst>`_
+     - 0b080ad
+     - engine
+     - synthesis and detailed placement at 4 lanes, five settings and a fenced floorplan
+     - worst unit +0.201 (E0), +0.401 (E5)
+     -
+     -
+     -
+     -
+     - 464,552 um2 at synthesis (E0)
+   * - `engine routes r13a to r13f <engine_route_4.rst>`_
+     - 19b392b to 7657db0
+     - engine
+     - full sign-off of each routed layout at 4 lanes
+     - -0.52 (r13a) to +0.110 (r13f)
+     -
+     - +0.144 (r13f, fast)
+     - 0
+     - 0
+     - SIGNOFF PASS in r13f, 728,979 um2 after routing
 
 Engine place 2 is the same floorplan and flow as engine place 1 with the RTL
 fix of that record; its worst endpoint is the store's write control

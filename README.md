@@ -5,7 +5,7 @@ elastography SoC. It compares RF lines from the beamformer, kernel by kernel,
 with a stored reference frame and reports for every 32-sample kernel an axial
 displacement in 1/64 sample and a peak normalized correlation. Four tracking
 engines (`ste_engine`, hardened once and placed four times) form the lag sums,
-each with three lanes for the cross products and one reference-energy unit
+each with four lanes for the cross products and one reference-energy unit
 that forms every lag's energy from the overlap of neighbouring lags. A shared
 unit in the top (`lombok_ste`) merges their streams beat by beat, normalizes
 them, refines the peak and keeps the previous estimate of every kernel in a
@@ -15,129 +15,130 @@ RM_IHPSG13_1P_512x32 in each engine and one RM_IHPSG13_1P_256x32 at the top.
 
 ![top after routing](runs/lombok_ste_route.png)
 
-The routed top of release 1.2 (top route 9): the four engines in two rows with
-their pins toward the spine, which holds the link ingress at the west edge,
-the column merges under each column's pins, the normalizer, the prior table in
-the middle, the peak and fit unit and the result egress at the east edge.
-Cells are coloured by unit, with the legend below the layout;
-`runs/ste_engine_route.png` is the engine.
+The routed top of release 1.3 (top route r13): the four engines in two rows
+with their pins toward the spine, which holds the link ingress at the west
+edge, the column merges under each column's pins, the normalizer with its two
+pipes, the prior table in the middle, the peak and fit unit and the result
+egress at the east edge. Cells are coloured by unit, with the legend below the
+layout; `runs/ste_engine_route.png` is the engine, whose window lies between
+the northern banks with the four lanes as one block under it.
 
-Release 1.2 (tag `v1.2`, commit fab34e0), the engine's area recovery, is
-**signed off at both levels**: `make signoff` on a clean checkout of that
-commit, without `STE_RECORD` and with the record of both levels in the
-commit, gave `SIGNOFF PASS` at `ste_engine` (30 passed) and `lombok_ste` (31
-passed) with every own check passing, and `signoff run --release` passed at
-both levels (make signoff 5, `runs/make_signoff_5.rst`). Release 1.1 (tag
-`v1.1`, commit e829d75) stays as it was.
+Release 1.3, the speed grade at four lanes, is **signed off at the engine and under sign-off at the top** in the working build: the engine (route r13f) gave `SIGNOFF PASS` with `--record`, and the top's sign-off of top route r13 had passed every check but LVS and DRC when this commit was made. It has no tag yet; the release run from a clean checkout is still to come. Release 1.2 (tag
+`v1.2`, commit fab34e0), the engine's area recovery at three lanes, is signed
+off at both levels by make signoff 5 (`runs/make_signoff_5.rst`) and is built
+from its tag. Release 1.1 (tag `v1.1`, commit e829d75) stays as it was.
 
 ## Targets and results
 
 Each figure names the run that gave it; `runs/runs.rst` gives the run's
-commit and `runs/` its record. Release 1.1 is make signoff 4 on commit
-e829d75 (`runs/make_signoff_4.rst`). Release 1.2 is make signoff 5 on commit
-fab34e0 (`runs/make_signoff_5.rst`), whose layouts are engine route r12h and
-top route 9 (records `runs/engine_route_3.rst` and `runs/top_route_8.rst`),
-rebuilt from the committed files with the same netlists and figures.
+commit and `runs/` its record. Release 1.2 is make signoff 5 on commit
+fab34e0 (`runs/make_signoff_5.rst`). Release 1.3's figures are the sign-off
+runs of the working build of commit 7657db0 (engine route r13f, `signoff run
+signoff/ste_engine.toml --record`, recorded in commit 6151c86,
+`runs/engine_route_4.rst`; top route r13, `signoff run
+signoff/lombok_ste.toml --record`, running), not yet a clean-checkout release
+run.
 
-| target | specification | release 1.1 | release 1.2 |
+| target | specification | release 1.2 | release 1.3 |
 |---|---|---|---|
-| estimate cadence | `estimate_interval * lanes` at most 192 | 64 x 3 = 192 | 64 x 3 = 192 (bench `workload`, both sign-off runs) |
-| engine cell area at synthesis, buffers aside | at most 435,000 um2 for this release | 544,053 um2 | 425,959 um2 (floorplan of r12h; 425,873 by `scripts/unit_cells.py`) |
-| engine cells in synthesis | 41,000 planned, at most 1.5 times | 42,805 | 29,631 (27,928 logic) |
-| engine outline | 1.4 to 1, at most 1.7 mm2, 52% starting utilization | 1,535.04 x 1,096.20 um, 1.683 mm2 | 1,428.96 x 1,020.60 um (1.400), 1.458 mm2 |
-| top die area | at most 8,370,000 um2 | 8,365,010 um2 | 7,456,103 um2 (2,917.92 x 2,555.28 um) |
+| lanes, estimate interval | `estimate_interval * lanes` at most 192 | 3 lanes, 64 cycles (bench `workload`) | 4 lanes, 48.000 cycles, no cycle of `bf_valid` low (bench `workload`, both sign-off runs) |
+| tracking frame | `estimate_interval * 256` at most 12,288 cycles (goal of this release) | 16,384 cycles, 7.02 kHz at 115 MHz | 12,288 cycles, 9.36 kHz (goal `tracking_frame_cycles` at both levels) |
+| engine cells and cell area at synthesis, buffers aside | 41,000 planned, at most 1.5 times | 27,961 cells, 425,893 um2 | 30,676 cells, 464,552 um2 (`runs/trial_synthesis.rst`) |
+| top cells at synthesis, buffers aside | 34,000 planned, at most 1.5 times | 34,146 | 42,570, with the second normalizer pipe |
+| engine outline | 1.4 to 1, 52% starting utilization | 1,428.96 x 1,020.60 um, 1.458 mm2 | 1,465.92 x 1,047.06 um (1.400), 1.535 mm2 |
+| top die area | at most 8,370,000 um2 | 7,456,103 um2 (2,917.92 x 2,555.28 um) | 7,984,264 um2 (2,991.84 x 2,668.68 um) |
 | top channels | at most 40 um | 39.84 um | 39.84 um |
-| engine setup, hold | slow 5% OCV 0.26 ns; hold slow and fast | +0.239 ns, +0.042 ns (fast) | +0.126 ns, +0.060 ns (fast) |
-| top setup | as above | +0.295 ns (func slow) | +0.559 ns (func slow); shift +5.745 ns |
-| top hold | as above | +0.088 ns (fast, both modes) | +0.086 ns (fast, both modes), +0.244 ns (func slow) |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | clean at both levels | clean at both levels, after the routed repair sized the north outputs' drivers (top route 9) |
-| clock slew and port skew | 150 ps at typical; port registers within 2% or 300 ps | engine port skew 0.117 ns; top clock slew 122.2 ps, port skew 0.166 ns | engine port skew 0.125 ns, clock slew 67.8 ps; top clock slew 125.2 ps, port skew 0.326 ns |
-| link inside the block | 3.05 ns from the `clk` pin, in both modes | 1.705 ns of 2.785 ns at `bf_ready` | 1.673 ns of 2.785 ns at `bf_ready` (`check-targets`) |
-| static IR drop | 1.5% each level, 3% in sum | engine 0.23%, top 0.30%, sum 0.53% | engine 0.31%; top 0.22%, sum 0.53% (`check-targets`) |
-| power, workload | none set | engine 39.1 mW; top 188.5 mW with the engines | engine 29.1 mW; top 148.3 mW with the engines at their own runs' figure |
-| DRC, LVS, antennas | kit decks, no waiver | clean at both levels | engine clean; top clean (862 KLayout rules), LVS and antennas clean at both levels |
-| coverage | 90% of lines and branches | 100%, 100% | 100% lines (1,215), 100% branches (574) at the top |
-| mutants | 26 of 30, 14 of 20 in control | top 90%, 100%; engine 100%, 90% | top 26 of 30 and 19 of 20, survivors 3, 18, 24, 25, 105; engine 27 of 30 (one more equivalent) and 19 of 20, survivors 17, 19, 22, 104 (`runs/mutants.rst`) |
+| engine setup, hold | slow 5% OCV 0.26 ns; hold slow and fast | +0.126 ns, +0.060 ns (fast) | +0.110 ns, +0.144 ns (fast) |
+| top setup, hold | as above | +0.559 ns (func slow); +0.086 ns (fast, both modes) | timing checks passed (top route r13, sign-off running) |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | clean at both levels | clean at the engine; top's check passed |
+| clock slew and port skew | 150 ps at typical; port registers within 3% of the period or 500 ps, since both levels hold macros | engine port skew 0.125 ns, clock slew 67.8 ps; top clock slew 125.2 ps, port skew 0.326 ns | engine port skew 0.193 ns, clock slew 102.6 ps; top's check passed |
+| link inside the block | 3.05 ns from the `clk` pin, in both modes | 1.673 ns of 2.785 ns at `bf_ready` | not measured yet (`check-targets` needs the top's sign-off report) |
+| static IR drop | 1.5% each level, 3% in sum | engine 0.31%, top 0.22%, sum 0.53% | engine 0.18%; top's check passed |
+| power, workload | none set | engine 29.1 mW; top 148.3 mW with the engines | engine 34.5 mW |
+| DRC, LVS, antennas | kit decks, no waiver | clean at both levels | engine clean; top antennas clean, LVS and DRC running |
+| coverage | 90% of lines and branches | 100%, 100% | 100% of lines and branches at the top (`--only` run of commit 3bd0a5f's working build) |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | top 26 of 30 and 19 of 20, survivors 3, 19, 24, 25, 105; engine 27 of 30 and 19 of 20, survivors 17, 19, 22, 105 (`runs/mutants.rst`) |
 | scan shift | every chain | engine 4 chains, top 20 chains, pass | engine 4 chains pass; top 20 chains with the engines inside, pass |
-| flat timing | setup and hold across the hierarchy | pass | pass: func slow setup +0.378 ns, func fast hold +0.041 ns, shift slow setup +4.751 ns, shift fast hold +0.041 ns |
-| four-state simulation | no unknown control output after reset | pass | pass |
+| flat timing | setup and hold across the hierarchy | pass: func slow setup +0.378 ns, func fast hold +0.041 ns | pass: func slow setup +0.399 ns, func fast hold +0.015 ns, shift slow setup +4.685 ns, shift fast hold +0.015 ns |
+| four-state simulation | no unknown control output after reset | pass | pass, and its failing case fails |
 
-The engine's cell area by unit before and after each change is in
-`runs/area_recovery.rst`, and the engine at 4 lanes (464,668 um2, 30,729
-cells, synthesis only) in `runs/trial_synthesis.rst`.
+The port-skew bar that sign-off applies is 3% of the period or 500 ps, the
+one for levels that hold macros ('signoff help timing', section on clocks);
+the README of release 1.2 gave the 2% or 300 ps bar of levels without macros,
+which the top's 0.326 ns would have missed.
 
 ## Status
 
 Closed:
 
+- The engine of release 1.3 (engine route r13f, working build of commit
+  7657db0): `SIGNOFF PASS ste_engine`, 29 passed, with `--record`
+  (`runs/engine_route_4.rst`). Its flow fences the window and the lanes for
+  global placement only, takes the layers' parasitics from a fit to a routed
+  engine at max RC, repairs setup within 0.8 ns and hold within 0.2 ns, and
+  repairs slew and capacitance once more on the routed layout.
 - Release 1.2 (tag `v1.2`, commit fab34e0), signed off at both levels by
   make signoff 5 from a clean checkout of the tagged commit, which holds its
   own record, with `signoff run --release` passing at both levels
   (`runs/make_signoff_5.rst`).
-- Release 1.1 (tag `v1.1`, commit e829d75), signed off at both levels by
-  make signoff 4 with its record landed in 35a4213. From a clean checkout of
-  the tag itself the top fails only its record check, because e829d75 still
-  holds make signoff 2's top figures (`runs/make_signoff_4.rst`). Release 1.0
-  (tag `v1.0`, commit a301964) stays as it was.
-- The engine's area recovery: the reference-energy unit (specification,
-  section Reference energy, with its cycle schedule at 3, 4 and 6 lanes),
-  one product tree a lane, accumulators whose adds run in halves, and review
-  rows U1 to U3. The engine's cell area at synthesis is 21.7% below release
-  1.1, the function is unchanged bit for bit (every locked bench run passes on
-  the RTL and, at sign-off, on both netlists) and `LANES` stays 3.
-- The extremes bench (`tests/benches/lombok_ste_extremes_tb.sv`), the top's
-  extra bench: centers at -128 and 127, full-scale samples of both signs with
-  `Er` and `Et` at 2^35, zero fill at both ends of a line and back-to-back
-  line changes, checked against the model. `scripts/probe_energy.sh` counts
-  each extreme at the engines' ports.
-- The link is budgeted from the `clk` pin in mode shift as in func, as the
-  locked limits now give it; `bf_ready` stays held low in test mode (integration
-  notes, section Clocks).
-- The tree stage's setup repair runs in two passes, the second without the
-  rebuffer move (`runs/top_tree_repair.rst`): on release 1.1's placement no
-  chain of four or more repair buffers was left (one of 46 before), and in
-  top route 9 none was found after the tree, after global route or before the
-  routed repair. The engine's repairs run without that move.
-- The routed repair's antenna rounds end with a check of the last route and
-  stop the stage on a violation (`make antenna-check-failure` shows it).
-- The layout pictures have a legend.
+- Release 1.1 (tag `v1.1`, commit e829d75) and release 1.0 (tag `v1.0`,
+  commit a301964) stay as they were (`runs/make_signoff_4.rst`).
+- The speed grade's RTL: `LANES` 4 in the package sets the lanes, the
+  window's taps, the sequencer's three passes, the energy unit's 4-lane
+  schedule and the sum output's four accumulators, and the top's second
+  normalizer pipe follows from it. Nothing else changed in the RTL. Every
+  locked bench run passes on the RTL with `estimate_interval` 48.000 and no
+  cycle of `bf_valid` low, and the review rows V1 to V4 are in
+  `doc/design_review.rst`.
+- The cadence model counts a pass `N + 3` cycles after its end, as the RTL
+  does, and `make cadence-compare` compares it with engine 0's pass timing in
+  the RTL at 3 and 4 lanes (sum output margin 6 cycles at 4 lanes).
+- The extremes bench's run `centers_inside` puts the peaks inside the window
+  at centers within 4 samples of -128 (594 kernels) and 127 (193), checked
+  against the model, and the energy probe counts them. The sum path probe
+  reaches all four review cases at 4 lanes.
+- Adder mapping (`runs/adder_mapping.rst`): the flow's ABC step sources the
+  area script, in which the clock period reaches no command, and the ripple
+  chains come from Yosys's generic `abc -fast` pass before it. Four other
+  settings were placed on the 4-lane engine; none paid, and the flow is
+  unchanged.
+- The link's hold chains (`runs/link_hold_chains.rst`): they make up the
+  early branch's skew to the skid rows once per port bit, which three fixes
+  tried at the tree stage only moved or traded against the link budget, so
+  they stay. `scripts/link_hold_cells.py` counts them: 354 delay cells in
+  release 1.2 and 340 (top route r13) in release 1.3.
 
 Open:
 
-- The energy probe (`scripts/probe_energy.sh --all`, about 2.5 h in Icarus)
-  gave `PROBE PASS` over all 15 runs on release 1.2's RTL: the extremes
-  bench's `centers` reaches centers of -128 (1,955 kernels) and 127 (384),
-  `full_scale` reaches `Er` of 2^35 (3,859) and `Et` of 2^35 (582) and
-  full-scale samples of both signs, and the locked runs reach zero fill at
-  both ends of a line and back-to-back line changes. Its weak points: the
-  climbing kernels always peak at the window edge, so the fit is not exercised
-  near the center limits, and the zero-fill counts are taken from each
-  kernel's number and center, not from the window data. `make probe-energy`
-  is not part of `make signoff`.
-- Mutant survivors 3, 18, 24, 25 and 105 of the top and 17, 19, 22 and 104 of
-  the engine stay listed, each argued from the RTL in `runs/mutants.rst`.
-- Synthesis maps every carry-propagate add as a ripple chain, whatever the
-  RTL's prefix structure, since the flow's ABC script does not use the clock
-  period (`runs/engine_route_3.rst`). The engine works around it with adds in
-  halves; the flow itself is unchanged.
+- Release 1.3 is not released. The top's sign-off of top route r13 with
+  `--record` was still running (LVS and DRC) when this commit was made, and
+  `runs/signoff.csv` holds only the engine's new figures. Top route r13 was
+  placed and routed on the views of engine route r13e and finished with the
+  GDS of r13f, whose abstract is the same and whose Liberty views differ in
+  pin capacitance only, so the top is routed again on r13f's views before its
+  record. Then come `make signoff` from a clean checkout of the recording
+  commit, `signoff run --release` at both levels and the tag `v1.3`.
+- The pending row `lombok_ste:goals:tracking_frame_cycles` stays until the
+  top's full sign-off reads 12,288 cycles there, as the engine's does.
+- `check-targets` (link budget and IR drop of both levels) was not run on
+  release 1.3.
+- Mutant survivors 3, 19, 24, 25 and 105 of the top and 17, 19, 22 and 105
+  of the engine stay listed, each argued from the RTL in `runs/mutants.rst`.
+- The energy probe's full run (`scripts/probe_energy.sh --all`) was not run
+  at 4 lanes; its new case, the full-scale runs and the twelve locked runs
+  passed one by one (about 40 minutes in Icarus for `centers_inside`). Its
+  zero-fill counts come from each kernel's number and center, not from the
+  window data, and `make probe-energy` is not part of `make signoff`.
 - The specification's reference-energy unit uses five squarers at every lane
-  count, one more than the plan's count at 3 and 4 lanes, because it keeps the
-  entering and leaving samples and squares one lag a cycle instead of storing
-  31-bit squares (specification, section Reference energy). The 6-lane
-  schedule is specified and not built.
-- The top's hold repair still puts chains of seven or eight delay cells from
-  the link's port flip-flops, on their early clock branch, to the skid
-  registers (45 such chains on release 1.1's placement,
-  `runs/top_tree_repair.rst`); they meet timing and were not looked into
-  further.
+  count (review row V1). The 6-lane schedule is specified and not built.
 
 ## RTL freeze
 
-The RTL of release 1.1 was frozen at commit 053bd8c, with two later changes
-that each gave its reason. The freeze was lifted for the area recovery of
-release 1.2 only, and is declared again at commit 5dbbf7b, the RTL of engine
-route r12h and top route 9. A later RTL change needs a reason from a report, a
-review or a failing test, written in its commit. Coverage is part of CI.
+The RTL of release 1.1 was frozen at commit 053bd8c and that of release 1.2
+at commit 5dbbf7b. The freeze was lifted for release 1.3's speed grade, whose
+only RTL change is `LANES` 4 (commit 0b080ad), and is declared again at that
+commit. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit. Coverage is part of CI.
 
 ## Sign-off and the project's own checks
 
@@ -156,7 +157,8 @@ to fail on a bad input kept under `tests/cases/`.
 | flat timing across the hierarchy, both modes, slow and fast | `scripts/flat_timing.tcl` | `flat-timing`, `flat-timing-failure` |
 | engine starting utilization, channel widths, the link's port flip-flops against 3.05 ns inside, IR drop of both levels against 3% | `scripts/check_targets.py` | `check-targets`, `check-targets-failure` |
 | the review's sum path cases reached by the bench | `scripts/probe_sum_path.sh` | `probe-sum-path`, `probe-sum-path-failure` |
-| the reference-energy extremes reached by the benches (Icarus, over an hour for the centers run) | `scripts/probe_energy.sh` | `probe-energy`, `probe-energy-failure` |
+| the cadence model against one engine's pass timing in the RTL at 3 and 4 lanes (Icarus, about two minutes) | `scripts/compare_cadence.py` | `cadence-compare`, `cadence-compare-failure` |
+| the reference-energy extremes reached by the benches, peaks inside the window near the center limits among them (Icarus, over an hour for the centers run) | `scripts/probe_energy.sh` | `probe-energy`, `probe-energy-failure` |
 | the routed repair's antenna check | `flow/lombok_ste/eco.tcl` | `antenna-check-failure` |
 | floorplan and scan targets after placement | `scripts/check_floorplan.py` | `check-floorplan`, `check-floorplan-failure` |
 | hand-off views read back by their consumers | `scripts/check_views.py` | `views`, `check-views`, `check-views-failure` |

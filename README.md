@@ -23,7 +23,7 @@ egress at the east edge. Cells are coloured by unit, with the legend below the
 layout; `runs/ste_engine_route.png` is the engine, whose window lies between
 the northern banks with the four lanes as one block under it.
 
-Release 1.3, the speed grade at four lanes, is **signed off at the engine and under sign-off at the top** in the working build: the engine (route r13f) gave `SIGNOFF PASS` with `--record`, and the top's sign-off of top route r13 had passed every check but LVS and DRC when this commit was made. It has no tag yet; the release run from a clean checkout is still to come. Release 1.2 (tag
+Release 1.3, the speed grade at four lanes, is **signed off at the engine and under sign-off at the top** in the working build: the engine (route r13f) gave `SIGNOFF PASS` with `--record`, and the top's sign-off of top route r13 had passed every check it had finished (timing, electrical, clocks, IR, power, gate-level and RTL simulation, mutants, coverage) and was still in DRC and LVS after 90 minutes when this commit was made. It has no tag yet; the release run from a clean checkout is still to come. Release 1.2 (tag
 `v1.2`, commit fab34e0), the engine's area recovery at three lanes, is signed
 off at both levels by make signoff 5 (`runs/make_signoff_5.rst`) and is built
 from its tag. Release 1.1 (tag `v1.1`, commit e829d75) stays as it was.
@@ -49,7 +49,7 @@ run.
 | top die area | at most 8,370,000 um2 | 7,456,103 um2 (2,917.92 x 2,555.28 um) | 7,984,264 um2 (2,991.84 x 2,668.68 um) |
 | top channels | at most 40 um | 39.84 um | 39.84 um |
 | engine setup, hold | slow 5% OCV 0.26 ns; hold slow and fast | +0.126 ns, +0.060 ns (fast) | +0.110 ns, +0.144 ns (fast) |
-| top setup, hold | as above | +0.559 ns (func slow); +0.086 ns (fast, both modes) | timing checks passed (top route r13, sign-off running) |
+| top setup, hold | as above | +0.559 ns (func slow); +0.086 ns (fast, both modes) | slack check passed: +0.363 ns (func slow) and +0.077 ns (fast), read from the clk group of the unfinished run's timing reports (top route r13) |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | clean at both levels | clean at the engine; top's check passed |
 | clock slew and port skew | 150 ps at typical; port registers within 3% of the period or 500 ps, since both levels hold macros | engine port skew 0.125 ns, clock slew 67.8 ps; top clock slew 125.2 ps, port skew 0.326 ns | engine port skew 0.193 ns, clock slew 102.6 ps; top's check passed |
 | link inside the block | 3.05 ns from the `clk` pin, in both modes | 1.673 ns of 2.785 ns at `bf_ready` | not measured yet (`check-targets` needs the top's sign-off report) |

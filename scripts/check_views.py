@@ -72,6 +72,15 @@ def check_liberty_text(level, path):
     arcs = len(re.findall(r"^\s*timing\s*\(", text, re.M))
     if arcs == 0:
         fail(f"{path.name}: no timing arcs")
+    # an output's arcs are indexed by the load outside the level, so a capacitance on the pin would count the
+    # level's own net twice in every reader's delay
+    loaded = [(name, float(value)) for name, value in re.findall(
+        r"^\s*(?:pin|bus)\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{\s*(?:bus_type\s*:\s*\w+\s*;\s*)?direction\s*:\s*output\s*;"
+        r"\s*capacitance\s*:\s*([-+0-9.eE]+)\s*;",
+        text, re.M) if float(value) != 0]
+    if loaded:
+        shown = ", ".join(f"{name} {value} pF" for name, value in loaded[:3])
+        fail(f"{path.name}: {len(loaded)} output pins carry capacitance ({shown})")
     return arcs
 
 

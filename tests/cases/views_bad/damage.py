@@ -1,5 +1,6 @@
-"""Copies a level's views and damages one of them: damage.py VIEWS COPY LEVEL liberty|lef|gds"""
+"""Copies a level's views and damages one of them: damage.py VIEWS COPY LEVEL liberty|lef|gds|output_capacitance"""
 
+import re
 import shutil
 import sys
 from pathlib import Path
@@ -14,6 +15,14 @@ if kind == "liberty":
     path = copy / f"{level}_typ.lib"
     data = path.read_bytes()
     path.write_bytes(data[: len(data) // 2])
+elif kind == "output_capacitance":
+    # the capacitance that write_timing_model gives an output pin, on the first output pin of the typical model
+    path = copy / f"{level}_typ.lib"
+    text, count = re.subn(r"(pin\s*\(\s*\"?[^\")]+\"?\s*\)\s*\{\s*direction\s*:\s*output\s*;\s*capacitance\s*:\s*)[-+0-9.eE]+", r"\g<1>0.0769",
+                          path.read_text(), count=1)
+    if count != 1:
+        sys.exit(f"error: {path} has no output pin")
+    path.write_text(text)
 elif kind == "lef":
     path = copy / f"{level}.lef"
     lines = path.read_text().splitlines(keepends=True)

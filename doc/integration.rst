@@ -29,7 +29,8 @@ from the routed database (``6_final.odb``) of each level into
    * - timing models
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model``, one corner in each OpenROAD session, on the
-       routed database with that corner's parasitics
+       routed database with that corner's parasitics; output pins are written
+       with no capacitance (see below)
    * - netlist
      - ``LEVEL.v``
      - ``write_verilog`` on the routed database, with the antenna diodes and
@@ -302,6 +303,24 @@ tying to 1, and no ``B_DLY``.
 
 .. include:: macro_table.rst
 
+Output pins of the timing models
+--------------------------------
+
+``write_timing_model`` gives each output pin the capacitance of the level's
+own net behind it, while the pin's delay tables are indexed by the load
+outside the level. OpenSTA adds a driver pin's capacitance to the load of its
+net, so every arc out of the level was read at its inside net's capacitance
+on top of the outside load. On the engine of release 1.3 (engine route r13f)
+that was up to 0.111 pF, and on ``sum_cross1[3]`` (0.077 pF) the arc read
+0.12 ns too long at the fast corner: the top's sign-off gave the hold path
+from that pin +0.10 ns while flat timing of the same layout gave -0.02 ns
+(``runs/top_route_10.rst``). Since release 1.3 the view writers set the
+capacitance of every output pin to 0, and ``make check-views`` rejects a
+model with an output pin that carries capacitance. The engine views of
+releases 1.0 to 1.2 and the views built from their tags still carry it, so
+their arcs out of the engine read long: optimistic for hold and pessimistic
+for setup at the reader.
+
 Checks on the delivered views
 -----------------------------
 
@@ -323,7 +342,7 @@ or has a fault. It checks the following.
        and OpenROAD reads it with the kit's technology and cell LEFs
    * - Liberty
      - each corner's model has balanced groups, the level's cell and timing
-       arcs, and OpenROAD reads it and links a netlist of one instance of the
+       arcs and no output pin with capacitance, and OpenROAD reads it and links a netlist of one instance of the
        level against the LEF. The linked pins equal the LEF's pins in name and
        direction.
    * - GDS
@@ -335,10 +354,10 @@ or has a fault. It checks the following.
    * - SPEF
      - each corner's file has its header for the level and at least one net
 
-``make check-views-failure`` damages a copy of the engine's views in three ways
+``make check-views-failure`` damages a copy of the engine's views in four ways
 (a Liberty file cut in half, a LEF without its ``END`` line for the macro, a
-GDS with a stretch of overwritten records) and requires the check to reject
-each with its own complaint.
+GDS with a stretch of overwritten records, an output pin of the typical model
+given 0.0769 pF) and requires the check to reject each with its own complaint.
 
 Runs on the views of engine route r12h and top route 9 (release 1.2, working
 build of commit 9c99474): ``make views`` built the views of both levels and

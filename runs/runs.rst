@@ -342,6 +342,36 @@ global route. DRC is not counted before routing.
      - 0
      - 0
      - SIGNOFF PASS in r13f, 728,979 um2 after routing
+   * - top route 10 (in `top routes 10 to 12 <top_route_10.rst>`_)
+     - 7657db0
+     - top
+     - GDS on engine route r13e's views, sign-off stopped in DRC
+     - +0.363
+     -
+     - +0.077 (fast)
+     - 0 (global route)
+     - not run
+     - LVS error: the engine's sign-off of its GDS not read
+   * - top route 11 (in `top routes 10 to 12 <top_route_10.rst>`_)
+     - f401961
+     - top
+     - GDS on engine route r13f's views, sign-off without DRC
+     - +0.133
+     - 0.00
+     - +0.089 (fast)
+     - 0 (global route)
+     - stopped
+     - flat timing: fast hold -0.003 ns; the engine views' output pin capacitance
+   * - top route 12 (in `top routes 10 to 12 <top_route_10.rst>`_)
+     - 609033a
+     - top
+     - GDS on engine route r13f's views without output pin capacitance, sign-off in two runs
+     - +0.325
+     - 0.00
+     - +0.075 (fast)
+     - 0 (global route)
+     - LVS clean, DRC running
+     - die 7.984 mm2, 175.2 mW, flat timing passes
 
 Engine place 2 is the same floorplan and flow as engine place 1 with the RTL
 fix of that record; its worst endpoint is the store's write control
@@ -351,8 +381,8 @@ repairs. The top's placement overflow figures count the tiles over the
 engines, where only TopMetal1 is free for the top's wires; global routes read
 no overflow (top place 4).
 
-The layout pictures are ``ste_engine_route.png`` (engine route r12h) and
-``lombok_ste_route.png`` (top route 9), drawn by ``scripts/layout_picture.py``
+The layout pictures are ``ste_engine_route.png`` (engine route r13f) and
+``lombok_ste_route.png`` (top route 12), drawn by ``scripts/layout_picture.py``
 (``make pictures``) with macro and engine outlines, cells coloured by unit and
 a legend of the colours below the layout. The pictures of the placements,
 whose pin labels and grid hid the cells, are no longer kept.

@@ -15,7 +15,7 @@ RM_IHPSG13_1P_512x32 in each engine and one RM_IHPSG13_1P_256x32 at the top.
 
 ![top after routing](runs/lombok_ste_route.png)
 
-The routed top of release 1.3 (top route r13): the four engines in two rows
+The routed top of release 1.3 (top route 12): the four engines in two rows
 with their pins toward the spine, which holds the link ingress at the west
 edge, the column merges under each column's pins, the normalizer with its two
 pipes, the prior table in the middle, the peak and fit unit and the result
@@ -23,7 +23,14 @@ egress at the east edge. Cells are coloured by unit, with the legend below the
 layout; `runs/ste_engine_route.png` is the engine, whose window lies between
 the northern banks with the four lanes as one block under it.
 
-Release 1.3, the speed grade at four lanes, is **signed off at the engine and under sign-off at the top** in the working build: the engine (route r13f) gave `SIGNOFF PASS` with `--record`, and the top's sign-off of top route r13 had passed every check it had finished (timing, electrical, clocks, IR, power, gate-level and RTL simulation, mutants, coverage) and was still in DRC and LVS after 90 minutes when this commit was made. It has no tag yet; the release run from a clean checkout is still to come. Release 1.2 (tag
+Release 1.3, the speed grade at four lanes, is **not yet released**. In the
+working build, the engine (engine route r13f) gave `SIGNOFF PASS` with
+`--record`, and the top (top route 12, commit 609033a) passed the 28 checks
+of `signoff run --record` without the decks, LVS in a second run, and every
+own check that was run on it; its DRC had not ended when these figures were
+committed. The release run, `make signoff`
+from a clean checkout of the commit that holds both records, has not ended,
+and `v1.3` is not tagged. Release 1.2 (tag
 `v1.2`, commit fab34e0), the engine's area recovery at three lanes, is signed
 off at both levels by make signoff 5 (`runs/make_signoff_5.rst`) and is built
 from its tag. Release 1.1 (tag `v1.1`, commit e829d75) stays as it was.
@@ -33,10 +40,11 @@ from its tag. Release 1.1 (tag `v1.1`, commit e829d75) stays as it was.
 Each figure names the run that gave it; `runs/runs.rst` gives the run's
 commit and `runs/` its record. Release 1.2 is make signoff 5 on commit
 fab34e0 (`runs/make_signoff_5.rst`). Release 1.3's figures are the sign-off
-runs of the working build of commit 7657db0 (engine route r13f, `signoff run
+runs of the working build: engine route r13f of commit 7657db0 (`signoff run
 signoff/ste_engine.toml --record`, recorded in commit 6151c86,
-`runs/engine_route_4.rst`; top route r13, `signoff run
-signoff/lombok_ste.toml --record`, running), not yet a clean-checkout release
+`runs/engine_route_4.rst`) and top route 12 of commit 609033a (`signoff run
+signoff/lombok_ste.toml --record --only project,function,logic,layout,timing`
+and `--only decks`, `runs/top_route_10.rst`), not yet a clean-checkout release
 run.
 
 | target | specification | release 1.2 | release 1.3 |
@@ -49,17 +57,17 @@ run.
 | top die area | at most 8,370,000 um2 | 7,456,103 um2 (2,917.92 x 2,555.28 um) | 7,984,264 um2 (2,991.84 x 2,668.68 um) |
 | top channels | at most 40 um | 39.84 um | 39.84 um |
 | engine setup, hold | slow 5% OCV 0.26 ns; hold slow and fast | +0.126 ns, +0.060 ns (fast) | +0.110 ns, +0.144 ns (fast) |
-| top setup, hold | as above | +0.559 ns (func slow); +0.086 ns (fast, both modes) | slack check passed: +0.363 ns (func slow) and +0.077 ns (fast), read from the clk group of the unfinished run's timing reports (top route r13) |
-| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | clean at both levels | clean at the engine; top's check passed |
-| clock slew and port skew | 150 ps at typical; port registers within 3% of the period or 500 ps, since both levels hold macros | engine port skew 0.125 ns, clock slew 67.8 ps; top clock slew 125.2 ps, port skew 0.326 ns | engine port skew 0.193 ns, clock slew 102.6 ps; top's check passed |
-| link inside the block | 3.05 ns from the `clk` pin, in both modes | 1.673 ns of 2.785 ns at `bf_ready` | not measured yet (`check-targets` needs the top's sign-off report) |
-| static IR drop | 1.5% each level, 3% in sum | engine 0.31%, top 0.22%, sum 0.53% | engine 0.18%; top's check passed |
-| power, workload | none set | engine 29.1 mW; top 148.3 mW with the engines | engine 34.5 mW |
-| DRC, LVS, antennas | kit decks, no waiver | clean at both levels | engine clean; top antennas clean, LVS and DRC running |
-| coverage | 90% of lines and branches | 100%, 100% | 100% of lines and branches at the top (`--only` run of commit 3bd0a5f's working build) |
+| top setup, hold | as above | +0.559 ns (func slow); +0.086 ns (fast, both modes) | +0.325 ns (func slow); +0.075 ns (fast, both modes), +0.227 ns at func slow (top route 12) |
+| slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | clean at both levels | clean at both levels |
+| clock slew and port skew | 150 ps at typical; port registers within 3% of the period or 500 ps, since both levels hold macros | engine port skew 0.125 ns, clock slew 67.8 ps; top clock slew 125.2 ps, port skew 0.326 ns | engine port skew 0.193 ns, clock slew 102.6 ps; top clock slew 142.8 ps, port skew 0.215 ns (clk) and 0.170 ns (hclk) (top route 12) |
+| link inside the block | 3.05 ns from the `clk` pin, in both modes | 1.673 ns of 2.785 ns at `bf_ready` | 1.999 ns of 2.785 ns at `bf_ready` (`check-targets`, top route 12) |
+| static IR drop | 1.5% each level, 3% in sum | engine 0.31%, top 0.22%, sum 0.53% | engine 0.18%, top 0.39% (top route 12), sum 0.57% |
+| power, workload | none set | engine 29.1 mW; top 148.3 mW with the engines | engine 34.5 mW; top 175.2 mW with the engines at 34.5 mW each (top route 12) |
+| DRC, LVS, antennas | kit decks, no waiver | clean at both levels | engine clean; top antennas and routing clean, LVS clean (`--only decks`, top route 12); the top's DRC had not ended when these figures were committed |
+| coverage | 90% of lines and branches | 100%, 100% | 100% of 1,206 lines and 566 branches at the top (top route 12) |
 | mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | top 26 of 30 and 19 of 20, survivors 3, 19, 24, 25, 105; engine 27 of 30 and 19 of 20, survivors 17, 19, 22, 105 (`runs/mutants.rst`) |
-| scan shift | every chain | engine 4 chains, top 20 chains, pass | engine 4 chains pass; top 20 chains with the engines inside, pass |
-| flat timing | setup and hold across the hierarchy | pass: func slow setup +0.378 ns, func fast hold +0.041 ns | pass: func slow setup +0.399 ns, func fast hold +0.015 ns, shift slow setup +4.685 ns, shift fast hold +0.015 ns |
+| scan shift | every chain | engine 4 chains, top 20 chains, pass | engine 4 chains pass; top 20 chains with the engines inside, pass (top route 12) |
+| flat timing | setup and hold across the hierarchy | pass: func slow setup +0.378 ns, func fast hold +0.041 ns | pass (top route 12): func slow setup +0.399 ns, func fast hold +0.022 ns, shift slow setup +4.686 ns, shift fast hold +0.022 ns; top route 11 failed at -0.003 ns (see below) |
 | four-state simulation | no unknown control output after reset | pass | pass, and its failing case fails |
 
 The port-skew bar that sign-off applies is 3% of the period or 500 ps, the
@@ -106,29 +114,37 @@ Closed:
   early branch's skew to the skid rows once per port bit, which three fixes
   tried at the tree stage only moved or traded against the link budget, so
   they stay. `scripts/link_hold_cells.py` counts them: 354 delay cells in
-  release 1.2 and 340 (top route r13) in release 1.3.
+  release 1.2 and 342 (top route 12) in release 1.3.
+- The top of release 1.3 in the working build (top route 12, commit
+  609033a, `runs/top_route_10.rst`): every check of `signoff run --record`
+  but DRC and LVS passed (28 passed: setup +0.325 ns, hold +0.075 ns at the
+  fast corner, 175.2 mW, IR drop 0.39%, tracking frame 12,288 cycles), and
+  so did flat timing in all four sessions, `check-targets`, scan shift and
+  the views with their checks where the table above says so. The pending row
+  of the top's tracking frame is removed.
+- The engine's timing views: `write_timing_model` gave each output pin the
+  capacitance of the engine's own net behind it, up to 0.111 pF, which the
+  top counted into the outside load that the arcs are indexed by. The top's
+  sign-off read the hold path from `sum_cross1[3]` at +0.10 ns where flat
+  timing read -0.02 ns (top route 11). Since commit 609033a the view writers
+  set output pins to 0 pF and `make check-views` rejects a model that does
+  not (`doc/integration.rst`, section on the timing models' output pins).
+  The engine views of releases 1.0 to 1.2 still carry the capacitance.
 
 Open:
 
-- Release 1.3 is not released. The top's sign-off of top route r13 with
-  `--record` was still running (LVS and DRC) when this commit was made, and
-  `runs/signoff.csv` holds only the engine's new figures. Top route r13 was
-  placed and routed on the views of engine route r13e and finished with the
-  GDS of r13f, whose abstract is the same and whose Liberty views differ in
-  pin capacitance only, so the top is routed again on r13f's views before its
-  record. Then come `make signoff` from a clean checkout of the recording
-  commit, `signoff run --release` at both levels and the tag `v1.3`.
-- The pending row `lombok_ste:goals:tracking_frame_cycles` stays until the
-  top's full sign-off reads 12,288 cycles there, as the engine's does.
-- `check-targets` (link budget and IR drop of both levels) was not run on
-  release 1.3.
+- Release 1.3 is not released: `make signoff` from a clean checkout of the
+  commit that holds both levels' records, `signoff run --release` at both
+  levels and the tag `v1.3` are still to come. The top's DRC on top route 12
+  was still running in the working build when these figures were committed.
 - Mutant survivors 3, 19, 24, 25 and 105 of the top and 17, 19, 22 and 105
   of the engine stay listed, each argued from the RTL in `runs/mutants.rst`.
-- The energy probe's full run (`scripts/probe_energy.sh --all`) was not run
-  at 4 lanes; its new case, the full-scale runs and the twelve locked runs
-  passed one by one (about 40 minutes in Icarus for `centers_inside`). Its
-  zero-fill counts come from each kernel's number and center, not from the
-  window data, and `make probe-energy` is not part of `make signoff`.
+- The energy probe's full run (`scripts/probe_energy.sh --all`, working build
+  of commit f401961, 4 jobs, 20:10 to 22:12) passed at 4 lanes: every figure
+  is reached, `fit_near_center_min` by 594 kernels and `fit_near_center_max`
+  by 193 of `centers_inside`. Its zero-fill counts come from each kernel's
+  number and center, not from the window data, and `make probe-energy` is not
+  part of `make signoff`.
 - The specification's reference-energy unit uses five squarers at every lane
   count (review row V1). The 6-lane schedule is specified and not built.
 

@@ -370,8 +370,18 @@ global route. DRC is not counted before routing.
      - 0.00
      - +0.075 (fast)
      - 0 (global route)
-     - LVS clean, DRC running
+     - LVS and DRC clean
      - die 7.984 mm2, 175.2 mW, flat timing passes
+   * - `make signoff 6 <make_signoff_6.rst>`_
+     - f37997a
+     - both
+     - clean checkout to full sign-off, own checks and --release (release 1.3)
+     - engine +0.110, top +0.325
+     - 0.00
+     - engine +0.144, top +0.075
+     - 0
+     - 0 at both levels
+     - SIGNOFF PASS at both levels, die 7.984 mm2, tracking frame 12,288
 
 Engine place 2 is the same floorplan and flow as engine place 1 with the RTL
 fix of that record; its worst endpoint is the store's write control

@@ -155,8 +155,9 @@ project,function,logic,layout,timing`` (folder ``build/signoff/lombok_ste.s13c``
 Its 18 figures are the top's rows of ``runs/signoff.csv``. The power counts
 each engine at the 34.49 mW of its own run. A second run, ``-j 4 --only
 decks`` (folder ``build/signoff/lombok_ste.s13c_decks``), passed LVS (11 of
-11 items, 474 s) with the engine's sign-off of engine route r13f read for its
-inside; its DRC was still running when these figures were committed.
+11 items, 474 s), with the engine's sign-off of engine route r13f read for its
+inside, and DRC (3 of 3 items, 3,026 s). Between the two runs, every check of
+the top passed on top route 12.
 
 The own checks on top route 12 in the working build:
 
@@ -170,5 +171,9 @@ The own checks on top route 12 in the working build:
   port flip-flops (top route 11: 340).
 - ``make scan-shift-top`` passed: all 20 chains, the engines' inside, shift
   their bits back in order.
-- ``make views``, ``make check-views`` and ``make check-views-failure`` were
-  started on the new views after these figures were committed.
+- ``make views``, ``make check-views`` and ``make check-views-failure``
+  passed: both levels' views read back, no output pin of either level's
+  models carries capacitance, and each of the four damaged copies of the
+  engine's views was rejected with its own complaint, the new one with
+  ``FAIL ste_engine_typ.lib: 1 output pins carry capacitance (ctr_req_first
+  0.0769 pF)``.

@@ -23,14 +23,12 @@ egress at the east edge. Cells are coloured by unit, with the legend below the
 layout; `runs/ste_engine_route.png` is the engine, whose window lies between
 the northern banks with the four lanes as one block under it.
 
-Release 1.3, the speed grade at four lanes, is **not yet released**. In the
-working build, the engine (engine route r13f) gave `SIGNOFF PASS` with
-`--record`, and the top (top route 12, commit 609033a) passed the 28 checks
-of `signoff run --record` without the decks, LVS in a second run, and every
-own check that was run on it; its DRC had not ended when these figures were
-committed. The release run, `make signoff`
-from a clean checkout of the commit that holds both records, has not ended,
-and `v1.3` is not tagged. Release 1.2 (tag
+Release 1.3 (tag `v1.3`, commit f37997a), the speed grade at four lanes, is
+**signed off at both levels** by make signoff 6 from a clean checkout of the
+tagged commit, which holds its own record, with `signoff run --release`
+passing at both levels (`runs/make_signoff_6.rst`): `SIGNOFF PASS ste_engine`
+(30 passed) and `SIGNOFF PASS lombok_ste` (31 passed), a tracking frame of
+12,288 cycles, and every own check of `make signoff` passing. Release 1.2 (tag
 `v1.2`, commit fab34e0), the engine's area recovery at three lanes, is signed
 off at both levels by make signoff 5 (`runs/make_signoff_5.rst`) and is built
 from its tag. Release 1.1 (tag `v1.1`, commit e829d75) stays as it was.
@@ -39,13 +37,11 @@ from its tag. Release 1.1 (tag `v1.1`, commit e829d75) stays as it was.
 
 Each figure names the run that gave it; `runs/runs.rst` gives the run's
 commit and `runs/` its record. Release 1.2 is make signoff 5 on commit
-fab34e0 (`runs/make_signoff_5.rst`). Release 1.3's figures are the sign-off
-runs of the working build: engine route r13f of commit 7657db0 (`signoff run
-signoff/ste_engine.toml --record`, recorded in commit 6151c86,
-`runs/engine_route_4.rst`) and top route 12 of commit 609033a (`signoff run
-signoff/lombok_ste.toml --record --only project,function,logic,layout,timing`
-and `--only decks`, `runs/top_route_10.rst`), not yet a clean-checkout release
-run.
+fab34e0 (`runs/make_signoff_5.rst`). Release 1.3 is make signoff 6 on
+commit f37997a (`runs/make_signoff_6.rst`), whose layouts are engine route
+r13f (`runs/engine_route_4.rst`) and top route 12 (`runs/top_route_10.rst`),
+byte for byte in their netlists and DEF; figures that sign-off does not give
+name their own check or run.
 
 | target | specification | release 1.2 | release 1.3 |
 |---|---|---|---|
@@ -57,17 +53,17 @@ run.
 | top die area | at most 8,370,000 um2 | 7,456,103 um2 (2,917.92 x 2,555.28 um) | 7,984,264 um2 (2,991.84 x 2,668.68 um) |
 | top channels | at most 40 um | 39.84 um | 39.84 um |
 | engine setup, hold | slow 5% OCV 0.26 ns; hold slow and fast | +0.126 ns, +0.060 ns (fast) | +0.110 ns, +0.144 ns (fast) |
-| top setup, hold | as above | +0.559 ns (func slow); +0.086 ns (fast, both modes) | +0.325 ns (func slow); +0.075 ns (fast, both modes), +0.227 ns at func slow (top route 12) |
+| top setup, hold | as above | +0.559 ns (func slow); +0.086 ns (fast, both modes) | +0.325 ns (func slow); +0.075 ns (fast, both modes), +0.227 ns at func slow (make signoff 6) |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | clean at both levels | clean at both levels |
-| clock slew and port skew | 150 ps at typical; port registers within 3% of the period or 500 ps, since both levels hold macros | engine port skew 0.125 ns, clock slew 67.8 ps; top clock slew 125.2 ps, port skew 0.326 ns | engine port skew 0.193 ns, clock slew 102.6 ps; top clock slew 142.8 ps, port skew 0.215 ns (clk) and 0.170 ns (hclk) (top route 12) |
-| link inside the block | 3.05 ns from the `clk` pin, in both modes | 1.673 ns of 2.785 ns at `bf_ready` | 1.999 ns of 2.785 ns at `bf_ready` (`check-targets`, top route 12) |
-| static IR drop | 1.5% each level, 3% in sum | engine 0.31%, top 0.22%, sum 0.53% | engine 0.18%, top 0.39% (top route 12), sum 0.57% |
-| power, workload | none set | engine 29.1 mW; top 148.3 mW with the engines | engine 34.5 mW; top 175.2 mW with the engines at 34.5 mW each (top route 12) |
-| DRC, LVS, antennas | kit decks, no waiver | clean at both levels | engine clean; top antennas and routing clean, LVS clean (`--only decks`, top route 12); the top's DRC had not ended when these figures were committed |
-| coverage | 90% of lines and branches | 100%, 100% | 100% of 1,206 lines and 566 branches at the top (top route 12) |
+| clock slew and port skew | 150 ps at typical; port registers within 3% of the period or 500 ps, since both levels hold macros | engine port skew 0.125 ns, clock slew 67.8 ps; top clock slew 125.2 ps, port skew 0.326 ns | engine port skew 0.193 ns, clock slew 102.6 ps; top clock slew 142.8 ps, port skew 0.215 ns (clk) and 0.170 ns (hclk) (make signoff 6) |
+| link inside the block | 3.05 ns from the `clk` pin, in both modes | 1.673 ns of 2.785 ns at `bf_ready` | 1.999 ns of 2.785 ns at `bf_ready` (`check-targets`, make signoff 6) |
+| static IR drop | 1.5% each level, 3% in sum | engine 0.31%, top 0.22%, sum 0.53% | engine 0.18%, top 0.39%, sum 0.57% (make signoff 6) |
+| power, workload | none set | engine 29.1 mW; top 148.3 mW with the engines | engine 34.5 mW; top 175.2 mW with the engines at 34.5 mW each (make signoff 6) |
+| DRC, LVS, antennas | kit decks, no waiver | clean at both levels | clean at both levels (make signoff 6) |
+| coverage | 90% of lines and branches | 100%, 100% | 100% of 1,206 lines and 566 branches at the top, 454 and 156 at the engine (make signoff 6) |
 | mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | top 26 of 30 and 19 of 20, survivors 3, 19, 24, 25, 105; engine 27 of 30 and 19 of 20, survivors 17, 19, 22, 105 (`runs/mutants.rst`) |
-| scan shift | every chain | engine 4 chains, top 20 chains, pass | engine 4 chains pass; top 20 chains with the engines inside, pass (top route 12) |
-| flat timing | setup and hold across the hierarchy | pass: func slow setup +0.378 ns, func fast hold +0.041 ns | pass (top route 12): func slow setup +0.399 ns, func fast hold +0.022 ns, shift slow setup +4.686 ns, shift fast hold +0.022 ns; top route 11 failed at -0.003 ns (see below) |
+| scan shift | every chain | engine 4 chains, top 20 chains, pass | engine 4 chains pass; top 20 chains with the engines inside, pass (make signoff 6) |
+| flat timing | setup and hold across the hierarchy | pass: func slow setup +0.378 ns, func fast hold +0.041 ns | pass (make signoff 6): func slow setup +0.399 ns, func fast hold +0.022 ns, shift slow setup +4.686 ns, shift fast hold +0.022 ns; top route 11 failed at -0.003 ns (see Status) |
 | four-state simulation | no unknown control output after reset | pass | pass, and its failing case fails |
 
 The port-skew bar that sign-off applies is 3% of the period or 500 ps, the
@@ -79,10 +75,13 @@ which the top's 0.326 ns would have missed.
 
 Closed:
 
-- The engine of release 1.3 (engine route r13f, working build of commit
-  7657db0): `SIGNOFF PASS ste_engine`, 29 passed, with `--record`
-  (`runs/engine_route_4.rst`). Its flow fences the window and the lanes for
-  global placement only, takes the layers' parasitics from a fit to a routed
+- Release 1.3 (tag `v1.3`, commit f37997a), signed off at both levels by
+  make signoff 6 from a clean checkout of the tagged commit, which holds its
+  own record, with `signoff run --release` passing at both levels
+  (`runs/make_signoff_6.rst`). The top's pending row on the tracking frame is
+  removed, and `signoff/pending` is empty.
+- The engine of release 1.3 is engine route r13f (`runs/engine_route_4.rst`).
+  Its flow fences the window and the lanes for global placement only, takes the layers' parasitics from a fit to a routed
   engine at max RC, repairs setup within 0.8 ns and hold within 0.2 ns, and
   repairs slew and capacitance once more on the routed layout.
 - Release 1.2 (tag `v1.2`, commit fab34e0), signed off at both levels by
@@ -115,13 +114,6 @@ Closed:
   tried at the tree stage only moved or traded against the link budget, so
   they stay. `scripts/link_hold_cells.py` counts them: 354 delay cells in
   release 1.2 and 342 (top route 12) in release 1.3.
-- The top of release 1.3 in the working build (top route 12, commit
-  609033a, `runs/top_route_10.rst`): every check of `signoff run --record`
-  but DRC and LVS passed (28 passed: setup +0.325 ns, hold +0.075 ns at the
-  fast corner, 175.2 mW, IR drop 0.39%, tracking frame 12,288 cycles), and
-  so did flat timing in all four sessions, `check-targets`, scan shift and
-  the views with their checks where the table above says so. The pending row
-  of the top's tracking frame is removed.
 - The engine's timing views: `write_timing_model` gave each output pin the
   capacitance of the engine's own net behind it, up to 0.111 pF, which the
   top counted into the outside load that the arcs are indexed by. The top's
@@ -133,10 +125,6 @@ Closed:
 
 Open:
 
-- Release 1.3 is not released: `make signoff` from a clean checkout of the
-  commit that holds both levels' records, `signoff run --release` at both
-  levels and the tag `v1.3` are still to come. The top's DRC on top route 12
-  was still running in the working build when these figures were committed.
 - Mutant survivors 3, 19, 24, 25 and 105 of the top and 17, 19, 22 and 105
   of the engine stay listed, each argued from the RTL in `runs/mutants.rst`.
 - The energy probe's full run (`scripts/probe_energy.sh --all`, working build
@@ -189,7 +177,7 @@ release ends on a commit that holds its own record: a run with `--record`,
 the commit of `runs/signoff.csv`, then `make signoff` without `STE_RECORD` on
 a clean checkout of that commit, and the tag only where that passes. Start it
 first in a session: make signoff 4 took 2 h 37 min, a later run of the
-same commit 4 h 18 min and make signoff 5 2 h 32 min.
+same commit 4 h 18 min and make signoff 5 2 h 32 min and make signoff 6 2 h 24 min.
 
 ## Layout of the repository
 
@@ -230,7 +218,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at the top
 failing case, the engine's flow through global placement with its flow checks,
 `signoff run --early` on the placed engine and on the top's synthesized
 netlist, and the floorplan check with its failing case. On a clean clone of
-commit fab34e0 with an empty HOME it passed in 9 min 35 s.
+commit f37997a with an empty HOME it passed in 9 min 34 s.
 
 ## Build
 

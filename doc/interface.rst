@@ -123,7 +123,8 @@ of tracking frames (tags 1 to 255, in any order). A reference frame that follows
 a complete frame starts a new ensemble at once. ``bf_ready`` can be low for many
 cycles during tracking frames when the engines are slower than the link (at 3 or
 4 lanes), and whenever the result stream is held off long enough to fill the
-pipeline.
+pipeline. A reference frame is taken at the link's rate, 8,192 cycles, once the
+engines have finished the frame before it.
 
 Result stream
 -------------
@@ -176,7 +177,9 @@ block's reset is active and for these two edges, so that an address phase issued
 in the first cycle after reset is extended until the register file can take it.
 This differs from the usual AHB practice of a high ``HREADYOUT`` during reset,
 and is the reason that no transfer is lost or completed against a register file
-in reset.
+in reset. A transfer whose data phase is under way when ``hresetn`` is asserted
+is abandoned: a write has no effect and a read returns 0, although
+``hreadyout`` extends the data phase past the reset.
 
 .. list-table::
    :header-rows: 1
@@ -199,19 +202,25 @@ in reset.
    * - 0x008
      - ``STATUS``
      - RO
-     - 1:0 ingress state (0 idle, 1 armed, 2 seeking, 3 running), 2 ``CORE_READY``
-       (the core holds a control set), 15:8 tag errors since the last start,
-       saturating at 255, 31:16 frames completed since the last start,
-       reference frames included, saturating at 65,535
+     - 1:0 ingress state (0 idle, and from a core reset until the first
+       control set, 1 armed, 2 seeking, 3 running), 2 ``CORE_READY`` (the core
+       holds a control set), 15:8 tag errors since the last start or core
+       reset, saturating at 255, 31:16 frames whose last beat has passed the
+       tag check since the last start or core reset, reference frames
+       included, saturating at 65,535
    * - 0x00C
      - ``ESTIMATES``
      - RO
-     - 31:0 result words delivered since the last start, wrapping
+     - 31:0 result words delivered since the last start or core reset,
+       wrapping
 
 ``STATUS`` and ``ESTIMATES`` are copies of core counters that cross to the fabric
-clock by handshake, so they lag the core by up to about 10 ``hclk`` cycles and
-read all zeros while the core is in reset. All fields of one read come from the
-same core cycle.
+clock by handshake, so they lag the core by up to 11 ``hclk`` and 7 ``clk``
+cycles, and read all zeros while the core is in reset. After ``hresetn`` is
+released they read 0 until the first copy arrives, which can date from as early
+as 4 ``hclk`` cycles before ``hresetn`` was asserted; the next copy follows
+within 14 ``hclk`` and 7 ``clk`` cycles of the release. All fields of one read
+come from the same core cycle.
 
 Ensemble control
 ~~~~~~~~~~~~~~~~
@@ -228,11 +237,12 @@ high and discards every beat, and the engines and the top's core logic are
 cleared, so that the next start finds them empty. Result words already in the
 result FIFO are still delivered. Writing 1 to ``ENABLE`` while it is already 1
 requests nothing. A start that is still pending when ``ENABLE`` is cleared is
-dropped, and ``START_PENDING`` falls once the control set that carries
-``ENABLE`` at 0 has been acknowledged.
+dropped, unless its control set is already on its way: the core then arms and
+resets the counts, and the next set makes it idle. ``START_PENDING`` falls once
+the core has taken the start or the set that dropped it.
 
 A clear takes 13 cycles in the top. A beat that starts an ensemble during a
-clear waits for it to end, so ``bf_ready`` can fall for up to 13 cycles at that
+clear waits for it to end, so ``bf_ready`` can fall for up to 14 cycles at that
 point.
 
 Tag check
@@ -246,9 +256,17 @@ seeks. As after a disable, result words already in the result FIFO are still
 delivered. An armed ingress whose first beat is not beat 0 of a reference frame
 seeks without counting a tag error.
 
+The ingress checks each beat as it leaves its skid buffer for the engines,
+after the beats taken before it, and ``bf_ready`` is low from the second cycle
+after a beat is taken until that beat has been checked. A tag error, with its
+clear and its count, comes after the words of kernels that the engines finish
+meanwhile. Frame ends and starts act at the same point.
+
 Seeking, the ingress keeps ``bf_ready`` high and discards beats until a beat with
 tag 0 and line 0 follows a beat with a nonzero tag. That beat starts a new
-ensemble. Beats of an interrupted ensemble are never used.
+ensemble. The earlier beat is any beat taken since the last core reset, the one
+that caused the seek included, so the first beat after a core reset never
+starts an ensemble. Beats of an interrupted ensemble are never used.
 
 Resets
 ------
@@ -283,9 +301,11 @@ so a transfer that was in flight when one side entered reset is complete, or has
 not been captured, before that side can load a new value.
 
 After ``rst_n`` is released the core takes no beat until its first control set
-has arrived, which takes at most about 12 ``clk`` cycles. If ``ENABLE`` is 1 and
-no start is pending, the ingress then seeks. A start that software requested
-while ``rst_n`` was low is still pending, and arms the ingress.
+has arrived, which takes at most about 12 ``clk`` cycles, or up to 5 ``hclk``
+and 6 ``clk`` cycles after ``hresetn`` is released, where that comes later. If
+``ENABLE`` is 1 and no start is pending, the ingress then seeks. A start that
+software requested while ``rst_n`` was low is still pending, and arms the
+ingress.
 
 Engine ports
 ------------

@@ -719,10 +719,9 @@ synchronizer's first stage. Registers with an enable are clock gated by
 sg13g2_slgcp_1 behind the wrapper ``ste_clock_gate``, with ``scan_en`` on its test
 enable. Each reset is asserted asynchronously and released by ``ste_reset_sync``,
 which ``test_mode`` bypasses. ``test_mode`` also holds ``bf_ready`` low, so
-that the beamformer sees no handshake while the chains shift; the link's port
-flip-flops take the early clock branch, and in mode ``shift``, which counts
-every port from the mean clock arrival, ``bf_ready`` would otherwise change
-before that arrival.
+that the beamformer sees no handshake while the chains shift: during scan
+shift the port flip-flops carry shift data, and an ungated ``bf_ready`` would
+toggle at the beamformer.
 
 Register handshakes
 ~~~~~~~~~~~~~~~~~~~
@@ -779,11 +778,11 @@ Ingress states
      - 1
      - discarded
    * - armed
-     - 1
+     - 1, except while a beat that starts an ensemble waits for a clear
      - the next beat starts an ensemble if it is line 0 of a frame with tag 0,
        else the ingress seeks and discards it
    * - seeking
-     - 1
+     - 1, except while a beat that starts an ensemble waits for a clear
      - discarded until a beat of tag 0 and line 0 follows a beat of another tag,
        which starts an ensemble
    * - running

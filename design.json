@@ -82,7 +82,8 @@
       "+test=tags",
       "+test=hold_results",
       "+test=registers",
-      "+test=sum_path"
+      "+test=sum_path",
+      "+test=status_coherent"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,8 +30,6 @@ module ste_core_control (
   logic       clear_start;
   logic       clear_start_q;
   logic [3:0] clear_count;
-  logic       tag_error_q;
-  logic       frame_done_q;
 
   // control set decode
   assign ingress_idle = !core_ready || ingress_idle_q;
@@ -68,19 +66,9 @@ module ste_core_control (
     end
   end
 
-  // status events
-  // the counters are only read through the status handshake, so they count one cycle late
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_error_q <= 1'b0;
-      frame_done_q <= 1'b0;
-    end else begin
-      tag_error_q <= tag_error;
-      frame_done_q <= frame_done;
-    end
-  end
-
   // status counters
+  // each counts at the clock edge at which the ingress acts on its event, so that a status copy never holds
+  // the ingress state of an event without its count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
@@ -97,11 +85,11 @@ module ste_core_control (
         frames <= 16'd0;
         estimates <= 32'd0;
       end else begin
-        if (tag_error_q && tag_errors != 8'hff) begin
+        if (tag_error && tag_errors != 8'hff) begin
           tag_errors <= tag_errors + 8'd1;
         end
 
-        if (frame_done_q && frames != 16'hffff) begin
+        if (frame_done && frames != 16'hffff) begin
           frames <= frames + 16'd1;
         end
 

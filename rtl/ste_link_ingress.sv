@@ -95,9 +95,8 @@ module ste_link_ingress (
   end
 
   // in test mode bf_ready is held low, not ready, so that the beamformer sees no handshake while the
-  // chains shift: the port flip-flop is clocked early for the link budget, which counts from the clk
-  // pin, and in shift mode its output would change before the mean clock arrival that the shift
-  // budget counts from
+  // chains shift: the port flip-flops then carry shift data, and an ungated bf_ready would toggle at
+  // the beamformer
   assign bf_ready = bf_ready_port && !test_mode;
 
   always_ff @(posedge clk) begin

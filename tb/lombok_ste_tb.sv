@@ -1538,6 +1538,28 @@ module lombok_ste_tb;
 
   // run selection
 
+  // the seek of a tag error and its count show in one read, at random phases of the status handshake
+  task automatic run_status_coherent();
+    logic [31:0] status;
+    reset_block();
+    check_id();
+    result_mode = MODE_FORBID;
+    for (int trial = 0; trial < 200; trial++) begin
+      register_write(ADDR_CTRL, 32'h0);
+      wait_core_state(IN_IDLE, "disable", status);
+      enable_core();
+      repeat (random_range(1, 40)) @(negedge clk);
+      send_beat(random_word(), 5'd0, 8'd0);
+      send_beat(random_word(), 5'd3, 8'd0);
+      for (int read = 0; read < 12; read++) begin
+        register_read(ADDR_STATUS, status);
+        if (status[1:0] == 2'(STATE_SEEKING) && status[15:8] == 8'd0) begin
+          fail($sformatf("trial %0d: STATUS %s shows the seek of a tag error without its count", trial, status_text(status)));
+        end
+      end
+    end
+  endtask
+
   initial begin
     int seed;
     longint limit;
@@ -1567,6 +1589,7 @@ module lombok_ste_tb;
     else if (test_name == "hold_results") run_hold_results();
     else if (test_name == "sum_path") run_sum_path();
     else if (test_name == "registers") run_registers();
+    else if (test_name == "status_coherent") run_status_coherent();
     else fail({"unknown test ", test_name});
     finish_run();
   end

@@ -186,7 +186,9 @@ fourstate-failure:
 	grep -q "^FOURSTATE FAIL" build/fourstate/failure.log
 	@echo "the four-state check fails without a reset, as it must"
 
-ci: test fourstate fourstate-failure
+# sign-off judges the twelve runs of design.json; the bench's run sum_path, which counts for coverage and mutants as an
+# extra bench, is judged by its probe
+ci: test fourstate fourstate-failure probe-sum-path
 
 # layout pictures from each level's latest database
 PICTURE_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp

@@ -82,7 +82,6 @@
       "+test=tags",
       "+test=hold_results",
       "+test=registers",
-      "+test=sum_path",
       "+test=status_coherent"
     ]
   },

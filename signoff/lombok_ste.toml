@@ -123,3 +123,11 @@ top = "lombok_ste_extremes_tb"
 files = ["tests/benches/lombok_ste_extremes_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=centers", "+test=full_scale", "+test=full_scale +stalls +seed=2", "+test=centers_inside"]
+
+# the sign-off bench takes twelve runs at most, so the bench's run sum_path, which the own check probe-sum-path runs
+# and requires to pass, counts for coverage and mutants here
+[[extra_bench]]
+top = "lombok_ste_tb"
+files = ["tb/lombok_ste_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sum_path"]

@@ -279,13 +279,15 @@ check-views-failure:
 	  echo "check_views.py rejects a damaged $$kind: $$(grep -m1 '^FAIL' $$copy.log)"; \
 	done < tests/cases/views_bad/expected.txt
 
-# flat timing across the hierarchy, one session for each mode and corner
+# flat timing across the hierarchy, one session for each mode and corner, on each level's parasitics of that corner
+# from its sign-off run in FLAT_SIGNOFF (max RC at slow, min RC at fast), so both levels' sign-off comes first
 FLAT_TIMING_OUT ?= build/flat_timing
+FLAT_SIGNOFF ?= build/signoff
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_TIMING := sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
 
 FLAT_NETLISTS := $(FLAT_TIMING_OUT)/netlists
-FLAT_INPUTS := STE_FLAT_TOP=$(FLAT_NETLISTS)/lombok_ste.v STE_FLAT_ENGINE=$(FLAT_NETLISTS)/ste_engine.v
+FLAT_INPUTS := STE_FLAT_TOP=$(FLAT_NETLISTS)/lombok_ste.v STE_FLAT_ENGINE=$(FLAT_NETLISTS)/ste_engine.v STE_FLAT_SIGNOFF=$(FLAT_SIGNOFF)
 
 # the flow's final netlists leave out the antenna diodes that the SPEFs route through, so both levels are
 # written again from their databases with the diodes
@@ -319,7 +321,7 @@ flat-timing-failure: flat-netlists
 	grep -q "^FLAT TIMING FAIL func slow: setup -" $(FLAT_TIMING_OUT)/failure/func_slow.log || \
 	  { echo "FAIL: flat_timing.tcl did not report the setup miss"; cat $(FLAT_TIMING_OUT)/failure/func_slow.log; exit 1; }
 	@echo "flat_timing.tcl rejects tests/cases/flat_timing_bad: $$(grep '^FLAT TIMING' $(FLAT_TIMING_OUT)/failure/func_slow.log)"
-	if STE_FLAT_CORNER=fast STE_FLAT_REPORTS=$(FLAT_TIMING_OUT)/failure_diodes \
+	if STE_FLAT_CORNER=fast STE_FLAT_SIGNOFF=$(FLAT_SIGNOFF) STE_FLAT_REPORTS=$(FLAT_TIMING_OUT)/failure_diodes \
 	    $(FLAT_TIMING) > $(FLAT_TIMING_OUT)/failure_diodes/func_fast.log 2>&1; then \
 	  echo "FAIL: flat_timing.tcl accepted the netlists without antenna diodes"; exit 1; fi
 	grep -Eq "^FLAT TIMING FAIL func fast: .* [1-9][0-9]* across engine pins partly without" \

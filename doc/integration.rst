@@ -76,7 +76,9 @@ taken as extracted in all three.
 
 The kit ships the SRAM fast view at -55 C only, so the fast corner mixes -40 C
 cells with -55 C macros. The top's models use the engine's models of the same
-corner.
+corner. The engine's models that the top's flow and its sign-off read are
+written by the engine's flow in the same way, each from its own corner's
+extraction with the technology LEF's via resistances.
 
 Each model is made in mode ``func`` with ``test_mode`` at 0. ``scan_en`` is
 left free, as in the flow, so that the scan ports keep their arcs. The reset
@@ -309,13 +311,8 @@ Output pins of the timing models
 ``write_timing_model`` gives each output pin the capacitance of the level's
 own net behind it, while the pin's delay tables are indexed by the load
 outside the level. OpenSTA adds a driver pin's capacitance to the load of its
-net, so every arc out of the level was read at its inside net's capacitance
-on top of the outside load. On the engine of release 1.3 (engine route r13f)
-that was up to 0.111 pF, and on ``sum_cross1[3]`` (0.077 pF) the arc read
-0.12 ns too long at the fast corner: the top's sign-off gave the hold path
-from that pin +0.10 ns while flat timing of the same layout gave -0.02 ns
-(``runs/top_route_10.rst``). Since release 1.3 the view writers set the
-capacitance of every output pin to 0, and ``make check-views`` rejects a
+net, so it would count the inside net twice. The view writers therefore set
+the capacitance of every output pin to 0, and ``make check-views`` rejects a
 model with an output pin that carries capacitance. The engine views of
 releases 1.0 to 1.2 and the views built from their tags still carry it, so
 their arcs out of the engine read long: optimistic for hold and pessimistic
@@ -358,15 +355,6 @@ or has a fault. It checks the following.
 (a Liberty file cut in half, a LEF without its ``END`` line for the macro, a
 GDS with a stretch of overwritten records, an output pin of the typical model
 given 0.0769 pF) and requires the check to reject each with its own complaint.
-
-Runs on the views of engine route r12h and top route 9 (release 1.2, working
-build of commit 9c99474): ``make views`` built the views of both levels and
-``make check-views`` passed on both. ``make check-views-failure`` rejected
-each damaged copy of the engine's views on the views of top route 8. Static
-IR drop measured by sign-off is 0.31% in the engine and 0.22% at the top,
-0.53% together. Make signoff 5, the release run of release 1.2 from a clean
-checkout of commit fab34e0, rebuilt the same layouts, and ``make views``,
-``make check-views`` and ``make check-views-failure`` passed there as well.
 
 This section lists the checks, not their results. The check does not compare
 the LEF's pin shapes with the GDS, the Liberty's delays with a flat timing run

@@ -35,9 +35,11 @@ proc flat_timing {} {
   set corner [setting STE_FLAT_CORNER slow]
   set results build/flow/results/ihp-sg13g2
   set top [setting STE_FLAT_TOP $results/lombok_ste/base/6_final.v]
-  set top_spef [setting STE_FLAT_TOP_SPEF $results/lombok_ste/base/6_final.spef]
   set engine [setting STE_FLAT_ENGINE $results/ste_engine/base/6_final.v]
-  set engine_spef [setting STE_FLAT_ENGINE_SPEF $results/ste_engine/base/6_final.spef]
+  # each level's parasitics of this corner as sign-off extracted them: max RC at slow, min RC at fast
+  set signoff [setting STE_FLAT_SIGNOFF build/signoff]
+  set top_spef [setting STE_FLAT_TOP_SPEF $signoff/lombok_ste/parasitics/$corner.spef]
+  set engine_spef [setting STE_FLAT_ENGINE_SPEF $signoff/ste_engine/parasitics/$corner.spef]
   set sdc [setting STE_FLAT_SDC constraints/lombok_ste_$mode.sdc]
   set reports [setting STE_FLAT_REPORTS build/flat_timing]
   set design [setting STE_FLAT_DESIGN lombok_ste]

@@ -65,6 +65,7 @@ OWN_VARIABLES = {
     "STE_CLOCK_FANOUT_TCL": "cts",
     "STE_ABSTRACT_TCL": "generate_abstract",
     "STE_VIEW_SDC": "generate_abstract",
+    "STE_VIEW_PROCS": "generate_abstract",
     "PRE_FILLCELL_TCL": "fillcell",
 }
 

@@ -62,3 +62,5 @@ export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/ste_engine/eco.tcl
 # timing views and abstract, from the routed database
 export STE_ABSTRACT_TCL = $(PROJECT_ROOT)/scripts/write_abstract.tcl
 export STE_VIEW_SDC = $(SDC_FILE)
+# the corner's extraction and the procedures that write_abstract.tcl shares with the hand-off views
+export STE_VIEW_PROCS = $(PROJECT_ROOT)/scripts/corner_views.tcl

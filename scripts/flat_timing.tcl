@@ -36,16 +36,16 @@ proc flat_timing {} {
   set results build/flow/results/ihp-sg13g2
   set top [setting STE_FLAT_TOP $results/lombok_ste/base/6_final.v]
   set engine [setting STE_FLAT_ENGINE $results/ste_engine/base/6_final.v]
-  # each level's parasitics of this corner as sign-off extracted them: max RC at slow, min RC at fast
   set signoff [setting STE_FLAT_SIGNOFF build/signoff]
-  set top_spef [setting STE_FLAT_TOP_SPEF $signoff/lombok_ste/parasitics/$corner.spef]
-  set engine_spef [setting STE_FLAT_ENGINE_SPEF $signoff/ste_engine/parasitics/$corner.spef]
   set sdc [setting STE_FLAT_SDC constraints/lombok_ste_$mode.sdc]
   set reports [setting STE_FLAT_REPORTS build/flat_timing]
   set design [setting STE_FLAT_DESIGN lombok_ste]
 
-  # the SRAMs' fast view is characterized at -55 C, the cells' at -40 C
+  # the cells' Liberty is the flow platform's, which the flow and sign-off read too: the kit's own copy is a later
+  # revision (0.1.4 against 0.1.3) whose cells read slower. The SRAMs' come from the kit, their fast view
+  # characterized at -55 C, the cells' at -40 C
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
   set views [dict create \
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
@@ -56,7 +56,12 @@ proc flat_timing {} {
     fail "mode $mode is neither func nor shift"
   }
   lassign [dict get $views $corner] cells memories
-  set libraries [list $kit/sg13g2_stdcell/lib/$cells.lib]
+  # each level's parasitics of this corner as its sign-off run extracted them, max RC at slow and min RC at fast,
+  # in files named after the corner's cell library
+  set spef_name [string map {sg13g2_stdcell_ ""} $cells].spef
+  set top_spef [setting STE_FLAT_TOP_SPEF $signoff/lombok_ste/parasitics/$spef_name]
+  set engine_spef [setting STE_FLAT_ENGINE_SPEF $signoff/ste_engine/parasitics/$spef_name]
+  set libraries [list $platform/$cells.lib]
   foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
     lappend libraries $kit/sg13g2_sram/lib/${macro}_$memories.lib
   }

@@ -217,6 +217,63 @@ foreach term [$block getBTerms] {
   }
 }
 
+# register clock pins over sign-off's clock slew limit, 150 ps at the typical corner, which the max RC of the
+# slow corner here reads about 1.26 times as high: top route 13 left three hclk pins at 0.159 ns typical and
+# 0.200 ns slow (u_status_sync/request_seen_q on a leaf net of 0.20 pF of wire from u_register_file up to the status
+# sync), the next pin at 0.144 and 0.178 ns. Each leaf net with pins over 0.185 ns at slow gets a clock buffer for
+# those pins, halfway between its driver and them, and the repairs below see the new latency.
+proc ste_split_slow_clock_pins {block limit} {
+  set over {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    dict lappend over [get_full_name $net] $pin
+  }
+  set count 0
+  dict for {name pins} $over {
+    set net [$block findNet $name]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: clock net $name has no driver"
+    }
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set units [[$block getTech] getDbUnitsPerMicron]
+    set x [expr {($dx + $sx / [llength $pins]) / 2.0 / $units}]
+    set y [expr {($dy + $sy / [llength $pins]) / 2.0 / $units}]
+    set buffer clkbuf_slew_$count
+    set inserted [insert_buffer -buffer_cell sg13g2_buf_16 -net $name -load_pins $pins -location [list $x $y] \
+      -buffer_name $buffer -net_name clknet_slew_$count]
+    # insert_buffer appends a number to the name that it is given
+    set buffer [[sta::sta_to_db_inst $inserted] getName]
+    foreach term [[sta::sta_to_db_inst $inserted] getITerms] {
+      if {[$term isOutputSignal]} {
+        [$term getNet] setSigType CLOCK
+      }
+    }
+    puts "eco: $buffer at [format {%.1f %.1f} $x $y] drives [llength $pins] clock pins of $name over $limit ns:\
+          [lmap pin $pins {get_full_name $pin}]"
+    incr count
+  }
+  puts "eco: $count clock nets split for their pins' slew"
+}
+ste_split_slow_clock_pins $block 0.185
+
 # repairs on the routed parasitics at each corner's RC; the setup margin only covers the new routes after the
 # repair, slew and capacitance keep the flow's
 repair_design -slew_margin 20 -cap_margin 20 -verbose

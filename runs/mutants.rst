@@ -372,3 +372,19 @@ They are release 1.2's survivors 17, 19, 22 and 104. The arguments for 17,
 19 and 22 name pass cycles 1 to 18 of pass 0 and the read of ``Et`` in cycle
 ``T + 3 + N``, which hold at ``N`` = 4 as at 3, and survivor 105 is the
 sum output's send during a clear, argued above as survivor 102.
+
+Release 1.4
+-----------
+
+With the counters' change in ``ste_core_control`` and the bench runs of
+release 1.4 (``status_coherent`` among the twelve of ``design.json``,
+``sum_path`` as an extra bench), the top's ``signoff run
+signoff/lombok_ste.toml --only lock,design,bench,coverage,mutants -j 6``
+(working build of commit cdce219 with the bench change, folder
+``build/signoff/lombok_ste.test2``) passed the bars with 26 of 30 and 19 of
+20 caught by the design's own bench alone. The five survivors are release
+1.3's, with the same numbers, places and changes, and the arguments above
+hold for them: none lies in ``ste_core_control``. Coverage was 100% of lines
+and branches by the design's own bench alone. The engine's RTL did not
+change, and its full sign-off of engine route r14a caught 27 of 30 and 19 of
+20.

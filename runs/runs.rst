@@ -382,6 +382,36 @@ global route. DRC is not counted before routing.
      - 0
      - 0 at both levels
      - SIGNOFF PASS at both levels, die 7.984 mm2, tracking frame 12,288
+   * - engine route r14a (in `release 1.4 <top_route_13.rst>`_)
+     - cdce219, 33fea47
+     - engine
+     - release 1.3's engine flow again, then the abstract stage from corner extractions; full sign-off
+     - +0.110
+     - 0.00
+     - +0.144 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS (record written), the same figures as r13f
+   * - top route 13 (in `release 1.4 <top_route_13.rst>`_)
+     - 33fea47
+     - top
+     - GDS on engine route r14a's corner models, sign-off without the decks, stopped
+     - not read (slack check passed)
+     -
+     - not read
+     - 0 (global route)
+     - not run
+     - clock slew 159.2 ps at three hclk pins; flat func slow setup -0.055 ns on the kit's Liberty 0.1.4
+   * - top route 14 (in `release 1.4 <top_route_13.rst>`_)
+     - b943726
+     - top
+     - top route 13's detailed route, routed repair with the clock split, sign-off
+     - +0.458
+     - 0.00
+     - +0.094 (fast)
+     - 0 (global route)
+     - LVS and DRC clean (full sign-off, SIGNOFF PASS)
+     - die 7.973 mm2, 174.8 mW, flat timing passes on sign-off's parasitics
 
 Engine place 2 is the same floorplan and flow as engine place 1 with the RTL
 fix of that record; its worst endpoint is the store's write control
@@ -391,8 +421,8 @@ repairs. The top's placement overflow figures count the tiles over the
 engines, where only TopMetal1 is free for the top's wires; global routes read
 no overflow (top place 4).
 
-The layout pictures are ``ste_engine_route.png`` (engine route r13f) and
-``lombok_ste_route.png`` (top route 12), drawn by ``scripts/layout_picture.py``
+The layout pictures are ``ste_engine_route.png`` (engine route r13f, whose
+layout engine route r14a repeats) and ``lombok_ste_route.png`` (top route 14), drawn by ``scripts/layout_picture.py``
 (``make pictures``) with macro and engine outlines, cells coloured by unit and
 a legend of the colours below the layout. The pictures of the placements,
 whose pin labels and grid hid the cells, are no longer kept.

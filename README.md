@@ -15,124 +15,112 @@ RM_IHPSG13_1P_512x32 in each engine and one RM_IHPSG13_1P_256x32 at the top.
 
 ![top after routing](runs/lombok_ste_route.png)
 
-The routed top of release 1.3 (top route 12): the four engines in two rows
-with their pins toward the spine, which holds the link ingress at the west
-edge, the column merges under each column's pins, the normalizer with its two
-pipes, the prior table in the middle, the peak and fit unit and the result
-egress at the east edge. Cells are coloured by unit, with the legend below the
-layout; `runs/ste_engine_route.png` is the engine, whose window lies between
-the northern banks with the four lanes as one block under it.
+The routed top of release 1.4 in the working build (top route 14): the four
+engines in two rows with their pins toward the spine, which holds the link
+ingress at the west edge, the column merges under each column's pins, the
+normalizer with its two pipes, the prior table in the middle, the peak and
+fit unit and the result egress at the east edge. Cells are coloured by unit,
+with the legend below the layout; `runs/ste_engine_route.png` is the engine,
+whose window lies between the northern banks with the four lanes as one
+block under it.
 
 Release 1.3 (tag `v1.3`, commit f37997a), the speed grade at four lanes, is
 **signed off at both levels** by make signoff 6 from a clean checkout of the
 tagged commit, which holds its own record, with `signoff run --release`
-passing at both levels (`runs/make_signoff_6.rst`): `SIGNOFF PASS ste_engine`
-(30 passed) and `SIGNOFF PASS lombok_ste` (31 passed), a tracking frame of
-12,288 cycles, and every own check of `make signoff` passing. Release 1.2 (tag
-`v1.2`, commit fab34e0), the engine's area recovery at three lanes, is signed
-off at both levels by make signoff 5 (`runs/make_signoff_5.rst`) and is built
-from its tag. Release 1.1 (tag `v1.1`, commit e829d75) stays as it was.
+passing at both levels (`runs/make_signoff_6.rst`). Release 1.2 (tag `v1.2`,
+commit fab34e0) is signed off at both levels by make signoff 5
+(`runs/make_signoff_5.rst`). Release 1.1 (tag `v1.1`, commit e829d75) stays as
+it was.
+
+Release 1.4 (commit cd0c2ef, which holds its own record) changes the status
+counters and times every path across the engine's pins at corner
+parasitics. In the working build, `signoff run` in full
+gave `SIGNOFF PASS ste_engine` (30 passed) and `SIGNOFF PASS lombok_ste` (31
+passed), each with its record compared, flat timing passed on sign-off's
+corner parasitics, and every other own check of `make signoff` passed. It is **not yet released**:
+`make signoff` from a clean checkout of cd0c2ef has not run to its end, and
+no `v1.4` tag exists (see Status).
 
 ## Targets and results
 
 Each figure names the run that gave it; `runs/runs.rst` gives the run's
-commit and `runs/` its record. Release 1.2 is make signoff 5 on commit
-fab34e0 (`runs/make_signoff_5.rst`). Release 1.3 is make signoff 6 on
-commit f37997a (`runs/make_signoff_6.rst`), whose layouts are engine route
-r13f (`runs/engine_route_4.rst`) and top route 12 (`runs/top_route_10.rst`),
-byte for byte in their netlists and DEF; figures that sign-off does not give
-name their own check or run.
+commit and `runs/` its record. Release 1.3 is make signoff 6 on commit
+f37997a (`runs/make_signoff_6.rst`). Release 1.4's figures come from the
+working build of commits cdce219 to cd0c2ef: engine route r14a and top route
+14 (`runs/top_route_13.rst`); figures that sign-off does not give name their
+own check or run.
 
-| target | specification | release 1.2 | release 1.3 |
+| target | specification | release 1.3 | release 1.4, working build |
 |---|---|---|---|
-| lanes, estimate interval | `estimate_interval * lanes` at most 192 | 3 lanes, 64 cycles (bench `workload`) | 4 lanes, 48.000 cycles, no cycle of `bf_valid` low (bench `workload`, both sign-off runs) |
-| tracking frame | `estimate_interval * 256` at most 12,288 cycles (goal of this release) | 16,384 cycles, 7.02 kHz at 115 MHz | 12,288 cycles, 9.36 kHz (goal `tracking_frame_cycles` at both levels) |
-| engine cells and cell area at synthesis, buffers aside | 41,000 planned, at most 1.5 times | 27,961 cells, 425,893 um2 | 30,676 cells, 464,552 um2 (`runs/trial_synthesis.rst`) |
-| top cells at synthesis, buffers aside | 34,000 planned, at most 1.5 times | 34,146 | 42,570, with the second normalizer pipe |
-| engine outline | 1.4 to 1, 52% starting utilization | 1,428.96 x 1,020.60 um, 1.458 mm2 | 1,465.92 x 1,047.06 um (1.400), 1.535 mm2 |
-| top die area | at most 8,370,000 um2 | 7,456,103 um2 (2,917.92 x 2,555.28 um) | 7,984,264 um2 (2,991.84 x 2,668.68 um) |
+| lanes, estimate interval | `estimate_interval * lanes` at most 192 | 4 lanes, 48.000 cycles, no cycle of `bf_valid` low (bench `workload`, both sign-off runs) | the same |
+| tracking frame | `estimate_interval * 256` at most 12,288 cycles | 12,288 cycles, 9.36 kHz (goal `tracking_frame_cycles` at both levels) | the same |
+| engine cells and cell area at synthesis, buffers aside | 41,000 planned, at most 1.5 times | 30,676 cells, 464,552 um2 (`runs/trial_synthesis.rst`) | the same engine |
+| top cells at synthesis | 34,000 planned, at most 1.5 times | 44,933 (sign-off's count) | 44,545 (sign-off's count) |
+| engine outline | 1.4 to 1, 52% starting utilization | 1,465.92 x 1,047.06 um (1.400), 1.535 mm2 | the same, utilization 51.76% (`check-targets`) |
+| top die area | at most 8,370,000 um2 | 7,984,264 um2 (2,991.84 x 2,668.68 um) | 7,972,954 um2 (2,991.84 x 2,664.90 um) |
 | top channels | at most 40 um | 39.84 um | 39.84 um |
-| engine setup, hold | slow 5% OCV 0.26 ns; hold slow and fast | +0.126 ns, +0.060 ns (fast) | +0.110 ns, +0.144 ns (fast) |
-| top setup, hold | as above | +0.559 ns (func slow); +0.086 ns (fast, both modes) | +0.325 ns (func slow); +0.075 ns (fast, both modes), +0.227 ns at func slow (make signoff 6) |
+| engine setup, hold | slow 5% OCV 0.26 ns; hold slow and fast | +0.110 ns, +0.144 ns (fast) | +0.110 ns, +0.144 ns (fast), engine route r14a |
+| top setup, hold | as above | +0.325 ns (func slow); +0.075 ns (fast, both modes) | +0.458 ns (func slow); +0.094 ns (fast, both modes), on the engine's corner-extracted models |
 | slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | clean at both levels | clean at both levels |
-| clock slew and port skew | 150 ps at typical; port registers within 3% of the period or 500 ps, since both levels hold macros | engine port skew 0.125 ns, clock slew 67.8 ps; top clock slew 125.2 ps, port skew 0.326 ns | engine port skew 0.193 ns, clock slew 102.6 ps; top clock slew 142.8 ps, port skew 0.215 ns (clk) and 0.170 ns (hclk) (make signoff 6) |
-| link inside the block | 3.05 ns from the `clk` pin, in both modes | 1.673 ns of 2.785 ns at `bf_ready` | 1.999 ns of 2.785 ns at `bf_ready` (`check-targets`, make signoff 6) |
-| static IR drop | 1.5% each level, 3% in sum | engine 0.31%, top 0.22%, sum 0.53% | engine 0.18%, top 0.39%, sum 0.57% (make signoff 6) |
-| power, workload | none set | engine 29.1 mW; top 148.3 mW with the engines | engine 34.5 mW; top 175.2 mW with the engines at 34.5 mW each (make signoff 6) |
-| DRC, LVS, antennas | kit decks, no waiver | clean at both levels | clean at both levels (make signoff 6) |
-| coverage | 90% of lines and branches | 100%, 100% | 100% of 1,206 lines and 566 branches at the top, 454 and 156 at the engine (make signoff 6) |
-| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | top 26 of 30 and 19 of 20, survivors 3, 19, 24, 25, 105; engine 27 of 30 and 19 of 20, survivors 17, 19, 22, 105 (`runs/mutants.rst`) |
-| scan shift | every chain | engine 4 chains, top 20 chains, pass | engine 4 chains pass; top 20 chains with the engines inside, pass (make signoff 6) |
-| flat timing | setup and hold across the hierarchy | pass: func slow setup +0.378 ns, func fast hold +0.041 ns | pass (make signoff 6): func slow setup +0.399 ns, func fast hold +0.022 ns, shift slow setup +4.686 ns, shift fast hold +0.022 ns; top route 11 failed at -0.003 ns (see Status) |
-| four-state simulation | no unknown control output after reset | pass | pass, and its failing case fails |
-
-The port-skew bar that sign-off applies is 3% of the period or 500 ps, the
-one for levels that hold macros ('signoff help timing', section on clocks);
-the README of release 1.2 gave the 2% or 300 ps bar of levels without macros,
-which the top's 0.326 ns would have missed.
+| clock slew and port skew | 150 ps at typical; port registers within 3% of the period or 500 ps, since both levels hold macros | engine 102.6 ps, 0.193 ns; top 142.8 ps, 0.215 ns (clk) and 0.170 ns (hclk) | engine 102.6 ps, 0.193 ns; top 147.65 ps, 0.197 ns (clk) and 0.110 ns (hclk) |
+| link inside the block | 3.05 ns from the `clk` pin, in both modes | 1.999 ns of 2.785 ns at `bf_ready` | 2.008 ns of 2.785 ns at `bf_ready` (`check-targets`) |
+| static IR drop | 1.5% each level, 3% in sum | engine 0.18%, top 0.39%, sum 0.57% | engine 0.18%, top 0.12%, sum 0.30% (`check-targets`) |
+| power, workload | none set | engine 34.5 mW; top 175.2 mW with the engines | engine 34.5 mW; top 174.8 mW with the engines |
+| DRC, LVS, antennas | kit decks, no waiver | clean at both levels | clean at both levels (full sign-off runs of the working build; the top's DRC took 6,201 s) |
+| coverage | 90% of lines and branches | 100% at both levels | 100% of lines and branches at both levels, by the design's own bench |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | top 26 of 30 and 19 of 20, survivors 3, 19, 24, 25, 105 (`runs/mutants.rst`); engine as in release 1.3 |
+| flat timing | setup and hold across the hierarchy | pass on nominal RC: func slow setup +0.399 ns, func fast hold +0.022 ns | pass on sign-off's max and min RC: func slow setup +0.113 ns, func fast hold +0.076 ns, shift slow setup +6.231 ns, shift fast hold +0.076 ns |
+| four-state simulation, scan shift | no unknown control output after reset; every chain | pass (make signoff 6) | pass in the working build, each with its failing case (four-state, scan shift of 4 and 20 chains, sum path probe, antenna check, targets, views) |
 
 ## Status
 
-Closed:
+Closed in the working build:
 
-- Release 1.3 (tag `v1.3`, commit f37997a), signed off at both levels by
-  make signoff 6 from a clean checkout of the tagged commit, which holds its
-  own record, with `signoff run --release` passing at both levels
-  (`runs/make_signoff_6.rst`). The top's pending row on the tracking frame is
-  removed, and `signoff/pending` is empty.
-- The engine of release 1.3 is engine route r13f (`runs/engine_route_4.rst`).
-  Its flow fences the window and the lanes for global placement only, takes the layers' parasitics from a fit to a routed
-  engine at max RC, repairs setup within 0.8 ns and hold within 0.2 ns, and
-  repairs slew and capacitance once more on the routed layout.
-- Release 1.2 (tag `v1.2`, commit fab34e0), signed off at both levels by
-  make signoff 5 from a clean checkout of the tagged commit, which holds its
-  own record, with `signoff run --release` passing at both levels
-  (`runs/make_signoff_5.rst`).
-- Release 1.1 (tag `v1.1`, commit e829d75) and release 1.0 (tag `v1.0`,
-  commit a301964) stay as they were (`runs/make_signoff_4.rst`).
-- The speed grade's RTL: `LANES` 4 in the package sets the lanes, the
-  window's taps, the sequencer's three passes, the energy unit's 4-lane
-  schedule and the sum output's four accumulators, and the top's second
-  normalizer pipe follows from it. Nothing else changed in the RTL. Every
-  locked bench run passes on the RTL with `estimate_interval` 48.000 and no
-  cycle of `bf_valid` low, and the review rows V1 to V4 are in
-  `doc/design_review.rst`.
-- The cadence model counts a pass `N + 3` cycles after its end, as the RTL
-  does, and `make cadence-compare` compares it with engine 0's pass timing in
-  the RTL at 3 and 4 lanes (sum output margin 6 cycles at 4 lanes).
-- The extremes bench's run `centers_inside` puts the peaks inside the window
-  at centers within 4 samples of -128 (594 kernels) and 127 (193), checked
-  against the model, and the energy probe counts them. The sum path probe
-  reaches all four review cases at 4 lanes.
-- Adder mapping (`runs/adder_mapping.rst`): the flow's ABC step sources the
-  area script, in which the clock period reaches no command, and the ripple
-  chains come from Yosys's generic `abc -fast` pass before it. Four other
-  settings were placed on the 4-lane engine; none paid, and the flow is
-  unchanged.
-- The link's hold chains (`runs/link_hold_chains.rst`): they make up the
-  early branch's skew to the skid rows once per port bit, which three fixes
-  tried at the tree stage only moved or traded against the link budget, so
-  they stay. `scripts/link_hold_cells.py` counts them: 354 delay cells in
-  release 1.2 and 342 (top route 12) in release 1.3.
-- The engine's timing views: `write_timing_model` gave each output pin the
-  capacitance of the engine's own net behind it, up to 0.111 pF, which the
-  top counted into the outside load that the arcs are indexed by. The top's
-  sign-off read the hold path from `sum_cross1[3]` at +0.10 ns where flat
-  timing read -0.02 ns (top route 11). Since commit 609033a the view writers
-  set output pins to 0 pF and `make check-views` rejects a model that does
-  not (`doc/integration.rst`, section on the timing models' output pins).
-  The engine views of releases 1.0 to 1.2 still carry the capacitance.
+- The status counters: the tag error and frame counts take their event in
+  the cycle in which the ingress acts on it, so that every status copy holds
+  the ingress state together with the counts of the same events. The locked
+  bench's run `status_coherent` failed before the change and passes with it.
+  Sign-off passes twelve bench runs at most, so `status_coherent` stands in
+  `design.json` and the bench's `sum_path` run is an extra bench of the same
+  testbench for coverage and mutants. `make probe-sum-path`, in CI and in
+  `make signoff`, requires it to pass.
+- Paths across the engine's pins: the engine's flow writes its timing models
+  from each corner's own extraction, as the hand-off views are written
+  (`doc/integration.rst`, section Corners). Flat timing reads both levels'
+  parasitics from their sign-off runs, max RC at slow and min RC at fast.
+- The top's routed repair gives a clock net whose register pins break the
+  clock slew limit a buffer of its own for those pins (one net in top route
+  14).
+- No scripts or patches of earlier ECOs are left over: release 1.3's layout
+  was made by the same flow stages, which release 1.4 runs again.
 
 Open:
 
+- Release 1.4 is not released. `make signoff` from a clean checkout of commit
+  cd0c2ef, then `signoff run --release` at both levels and the tag `v1.4`,
+  remain. On this machine the top's flow took 1 h 53 min in the working build
+  (detailed routing 58 min, routed repair 41 min), so the clean run takes about
+  four hours.
+- Flat timing reads the standard cells' Liberty that the flow and sign-off
+  read, the flow platform's revision 0.1.3. On the kit's own later revision
+  0.1.4, flat timing of top route 13 read func slow setup -0.055 ns inside each
+  engine (`u_sequencer/load_select_q[2]` to the window's
+  `g_row[1].g_entry[4].shifted[1]`, +0.110 ns in the engine's sign-off on
+  0.1.3) and func fast hold +0.022 ns. The design has not been closed on
+  revision 0.1.4.
+- The engine's hand-off models and the flow's models come from the same
+  extraction and differ by up to about 38 ps in clock-to-output at fast: the
+  hand-off writer reads the constraints with the tree marked built and
+  `scan_en` free, the abstract stage with `read_sdc` and `scan_en` at 0
+  (`runs/top_route_13.rst`). The cause was not traced further.
+- The interface chapter gives the status registers' lag as up to 11 `hclk`
+  and 7 `clk` cycles. That count includes a cycle by which the counters lagged
+  their events before release 1.4. It remains an upper bound.
 - Mutant survivors 3, 19, 24, 25 and 105 of the top and 17, 19, 22 and 105
   of the engine stay listed, each argued from the RTL in `runs/mutants.rst`.
-- The energy probe's full run (`scripts/probe_energy.sh --all`, working build
-  of commit f401961, 4 jobs, 20:10 to 22:12) passed at 4 lanes: every figure
-  is reached, `fit_near_center_min` by 594 kernels and `fit_near_center_max`
-  by 193 of `centers_inside`. Its zero-fill counts come from each kernel's
-  number and center, not from the window data, and `make probe-energy` is not
-  part of `make signoff`.
+- The energy probe (`scripts/probe_energy.sh --all`) last passed in full at 4
+  lanes in the working build of commit f401961. It is not part of `make
+  signoff`, and it was not run on the RTL of release 1.4.
 - The specification's reference-energy unit uses five squarers at every lane
   count (review row V1). The 6-lane schedule is specified and not built.
 
@@ -142,7 +130,9 @@ The RTL of release 1.1 was frozen at commit 053bd8c and that of release 1.2
 at commit 5dbbf7b. The freeze was lifted for release 1.3's speed grade, whose
 only RTL change is `LANES` 4 (commit 0b080ad), and is declared again at that
 commit. A later RTL change needs a reason from a report, a review or a
-failing test, written in its commit. Coverage is part of CI.
+failing test, written in its commit: release 1.4 changes `ste_core_control`
+on the failing bench run `status_coherent` (commit cdce219). Coverage is part
+of CI.
 
 ## Sign-off and the project's own checks
 
@@ -158,7 +148,7 @@ to fail on a bad input kept under `tests/cases/`.
 |---|---|---|
 | scan shift through every chain, engines inside the top | `scripts/scan_shift.py` | `scan-shift-engine`, `scan-shift-top`, `scan-shift-failure` |
 | four-state simulation after reset (Icarus) | `scripts/fourstate.sh` | `fourstate`, `fourstate-failure` |
-| flat timing across the hierarchy, both modes, slow and fast | `scripts/flat_timing.tcl` | `flat-timing`, `flat-timing-failure` |
+| flat timing across the hierarchy, both modes, slow and fast, on each level's parasitics from its sign-off run and sign-off's cell Liberty | `scripts/flat_timing.tcl` | `flat-timing`, `flat-timing-failure` |
 | engine starting utilization, channel widths, the link's port flip-flops against 3.05 ns inside, IR drop of both levels against 3% | `scripts/check_targets.py` | `check-targets`, `check-targets-failure` |
 | the review's sum path cases reached by the bench | `scripts/probe_sum_path.sh` | `probe-sum-path`, `probe-sum-path-failure` |
 | the cadence model against one engine's pass timing in the RTL at 3 and 4 lanes (Icarus, about two minutes) | `scripts/compare_cadence.py` | `cadence-compare`, `cadence-compare-failure` |
@@ -213,12 +203,14 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at the top
-(the extremes bench counts for coverage and mutants) and
-`--only lock,design,bench` at the engine, the four-state simulation and its
-failing case, the engine's flow through global placement with its flow checks,
-`signoff run --early` on the placed engine and on the top's synthesized
-netlist, and the floorplan check with its failing case. On a clean clone of
-commit f37997a with an empty HOME it passed in 9 min 34 s.
+(the extremes bench and the bench's `sum_path` run count for coverage and
+mutants) and `--only lock,design,bench` at the engine, the four-state
+simulation and its failing case, the sum path probe, which requires the
+`sum_path` run to pass, the engine's flow through global placement with its
+flow checks, `signoff run --early` on the placed engine and on the top's
+synthesized netlist, and the floorplan check with its failing case. On a clean clone of
+commit cd0c2ef with an empty HOME it passed in 34 min 5 s, with other runs
+beside it on the machine.
 
 ## Build
 

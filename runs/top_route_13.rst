@@ -205,6 +205,7 @@ now includes the sum path probe) passed in 2,045 s, while other runs shared
 the machine.
 
 ``make signoff`` from a clean clone of commit cd0c2ef started at 15:26 and
-was stopped during the engine's placement, before it could reach a result:
-with the top's flow at 1 h 53 min on this machine, it needs about four
-hours, more than the session had left. Release 1.4 is therefore not tagged.
+was stopped during the engine's placement, so that the working build's full
+sign-off could have the machine: with the top's flow at 1 h 53 min on this
+machine, the clean run needs about four hours. Release 1.4 is therefore not
+tagged.

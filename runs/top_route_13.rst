@@ -18,7 +18,7 @@ What changed
   twelve bench runs at most, so ``status_coherent`` took the place of
   ``sum_path`` in ``design.json``. ``sum_path`` became an extra bench of the
   same testbench for coverage and mutants, and ``probe-sum-path`` judges it
-  in CI and in ``make signoff`` (commit 5f87499).
+  in CI and in ``make signoff`` (commit 7b6d4bf).
 - Engine timing models (commit 33fea47). The engine's abstract stage wrote
   ``ste_engine_slow.lib`` and ``ste_engine_fast.lib`` from the flow's one
   nominal extraction without the technology LEF's via resistances. Now each

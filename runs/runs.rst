@@ -412,6 +412,16 @@ global route. DRC is not counted before routing.
      - 0 (global route)
      - LVS and DRC clean (full sign-off, SIGNOFF PASS)
      - die 7.973 mm2, 174.8 mW, flat timing passes on sign-off's parasitics
+   * - `make signoff 7 <make_signoff_7.rst>`_
+     - cd0c2ef
+     - both
+     - clean checkout to full sign-off, own checks and --release (release 1.4)
+     - engine +0.110, top +0.458
+     - 0.00
+     - engine +0.144, top +0.094
+     - 0
+     - 0 at both levels
+     - SIGNOFF PASS at both levels, die 7.973 mm2, tracking frame 12,288
 
 Engine place 2 is the same floorplan and flow as engine place 1 with the RTL
 fix of that record; its worst endpoint is the store's write control

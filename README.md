@@ -15,7 +15,7 @@ RM_IHPSG13_1P_512x32 in each engine and one RM_IHPSG13_1P_256x32 at the top.
 
 ![top after routing](runs/lombok_ste_route.png)
 
-The routed top of release 1.4 in the working build (top route 14): the four
+The routed top of release 1.4 (top route 14, the layout of make signoff 7): the four
 engines in two rows with their pins toward the spine, which holds the link
 ingress at the west edge, the column merges under each column's pins, the
 normalizer with its two pipes, the prior table in the middle, the peak and
@@ -24,33 +24,26 @@ with the legend below the layout; `runs/ste_engine_route.png` is the engine,
 whose window lies between the northern banks with the four lanes as one
 block under it.
 
-Release 1.3 (tag `v1.3`, commit f37997a), the speed grade at four lanes, is
-**signed off at both levels** by make signoff 6 from a clean checkout of the
-tagged commit, which holds its own record, with `signoff run --release`
-passing at both levels (`runs/make_signoff_6.rst`). Release 1.2 (tag `v1.2`,
-commit fab34e0) is signed off at both levels by make signoff 5
-(`runs/make_signoff_5.rst`). Release 1.1 (tag `v1.1`, commit e829d75) stays as
-it was.
-
-Release 1.4 (commit cd0c2ef, which holds its own record) changes the status
-counters and times every path across the engine's pins at corner
-parasitics. In the working build, `signoff run` in full
-gave `SIGNOFF PASS ste_engine` (30 passed) and `SIGNOFF PASS lombok_ste` (31
-passed), each with its record compared, flat timing passed on sign-off's
-corner parasitics, and every other own check of `make signoff` passed. It is **not yet released**:
-`make signoff` from a clean checkout of cd0c2ef has not run to its end, and
-no `v1.4` tag exists (see Status).
+Release 1.4 (tag `v1.4`, commit cd0c2ef) is **signed off at both levels**
+by make signoff 7 from a clean checkout of the tagged commit, which holds its
+own record, with `signoff run --release` passing at both levels
+(`runs/make_signoff_7.rst`). It changes the status counters and times every
+path across the engine's pins at corner parasitics. Release 1.3 (tag `v1.3`,
+commit f37997a), the speed grade at four lanes, is signed off at both levels
+by make signoff 6 (`runs/make_signoff_6.rst`), release 1.2 (tag `v1.2`,
+commit fab34e0) by make signoff 5 (`runs/make_signoff_5.rst`). Release 1.1
+(tag `v1.1`, commit e829d75) stays as it was.
 
 ## Targets and results
 
 Each figure names the run that gave it; `runs/runs.rst` gives the run's
 commit and `runs/` its record. Release 1.3 is make signoff 6 on commit
-f37997a (`runs/make_signoff_6.rst`). Release 1.4's figures come from the
-working build of commits cdce219 to cd0c2ef: engine route r14a and top route
-14 (`runs/top_route_13.rst`); figures that sign-off does not give name their
-own check or run.
+f37997a (`runs/make_signoff_6.rst`). Release 1.4 is make signoff 7 on commit
+cd0c2ef (`runs/make_signoff_7.rst`), which rebuilt engine route r14a and top
+route 14 (`runs/top_route_13.rst`) byte for byte in their netlists and DEF;
+figures that sign-off does not give name their own check.
 
-| target | specification | release 1.3 | release 1.4, working build |
+| target | specification | release 1.3 | release 1.4 |
 |---|---|---|---|
 | lanes, estimate interval | `estimate_interval * lanes` at most 192 | 4 lanes, 48.000 cycles, no cycle of `bf_valid` low (bench `workload`, both sign-off runs) | the same |
 | tracking frame | `estimate_interval * 256` at most 12,288 cycles | 12,288 cycles, 9.36 kHz (goal `tracking_frame_cycles` at both levels) | the same |
@@ -66,15 +59,15 @@ own check or run.
 | link inside the block | 3.05 ns from the `clk` pin, in both modes | 1.999 ns of 2.785 ns at `bf_ready` | 2.008 ns of 2.785 ns at `bf_ready` (`check-targets`) |
 | static IR drop | 1.5% each level, 3% in sum | engine 0.18%, top 0.39%, sum 0.57% | engine 0.18%, top 0.12%, sum 0.30% (`check-targets`) |
 | power, workload | none set | engine 34.5 mW; top 175.2 mW with the engines | engine 34.5 mW; top 174.8 mW with the engines |
-| DRC, LVS, antennas | kit decks, no waiver | clean at both levels | clean at both levels (full sign-off runs of the working build; the top's DRC took 6,201 s) |
+| DRC, LVS, antennas | kit decks, no waiver | clean at both levels | clean at both levels |
 | coverage | 90% of lines and branches | 100% at both levels | 100% of lines and branches at both levels, by the design's own bench |
 | mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | top 26 of 30 and 19 of 20, survivors 3, 19, 24, 25, 105 (`runs/mutants.rst`); engine as in release 1.3 |
 | flat timing | setup and hold across the hierarchy | pass on nominal RC: func slow setup +0.399 ns, func fast hold +0.022 ns | pass on sign-off's max and min RC: func slow setup +0.113 ns, func fast hold +0.076 ns, shift slow setup +6.231 ns, shift fast hold +0.076 ns |
-| four-state simulation, scan shift | no unknown control output after reset; every chain | pass (make signoff 6) | pass in the working build, each with its failing case (four-state, scan shift of 4 and 20 chains, sum path probe, antenna check, targets, views) |
+| four-state simulation, scan shift | no unknown control output after reset; every chain | pass (make signoff 6) | pass (make signoff 7), each with its failing case |
 
 ## Status
 
-Closed in the working build:
+Closed in release 1.4:
 
 - The status counters: the tag error and frame counts take their event in
   the cycle in which the ingress acts on it, so that every status copy holds
@@ -96,11 +89,6 @@ Closed in the working build:
 
 Open:
 
-- Release 1.4 is not released. `make signoff` from a clean checkout of commit
-  cd0c2ef, then `signoff run --release` at both levels and the tag `v1.4`,
-  remain. On this machine the top's flow took 1 h 53 min in the working build
-  (detailed routing 58 min, routed repair 41 min), so the clean run takes about
-  four hours.
 - Flat timing reads the standard cells' Liberty that the flow and sign-off
   read, the flow platform's revision 0.1.3. On the kit's own later revision
   0.1.4, flat timing of top route 13 read func slow setup -0.055 ns inside each
@@ -118,9 +106,9 @@ Open:
   their events before release 1.4. It remains an upper bound.
 - Mutant survivors 3, 19, 24, 25 and 105 of the top and 17, 19, 22 and 105
   of the engine stay listed, each argued from the RTL in `runs/mutants.rst`.
-- The energy probe (`scripts/probe_energy.sh --all`) last passed in full at 4
-  lanes in the working build of commit f401961. It is not part of `make
-  signoff`, and it was not run on the RTL of release 1.4.
+- The energy probe (`scripts/probe_energy.sh --all`) is not part of `make
+  signoff`. It passed on release 1.4's RTL in the working build of commit
+  2fcf7a1, and its failing case was rejected (`runs/make_signoff_7.rst`).
 - The specification's reference-energy unit uses five squarers at every lane
   count (review row V1). The 6-lane schedule is specified and not built.
 
@@ -152,7 +140,7 @@ to fail on a bad input kept under `tests/cases/`.
 | engine starting utilization, channel widths, the link's port flip-flops against 3.05 ns inside, IR drop of both levels against 3% | `scripts/check_targets.py` | `check-targets`, `check-targets-failure` |
 | the review's sum path cases reached by the bench | `scripts/probe_sum_path.sh` | `probe-sum-path`, `probe-sum-path-failure` |
 | the cadence model against one engine's pass timing in the RTL at 3 and 4 lanes (Icarus, about two minutes) | `scripts/compare_cadence.py` | `cadence-compare`, `cadence-compare-failure` |
-| the reference-energy extremes reached by the benches, peaks inside the window near the center limits among them (Icarus, over an hour for the centers run) | `scripts/probe_energy.sh` | `probe-energy`, `probe-energy-failure` |
+| the reference-energy extremes reached by the benches, peaks inside the window near the center limits among them (Icarus; the extremes bench's centers run took 4 h on this machine) | `scripts/probe_energy.sh` | `probe-energy`, `probe-energy-failure` |
 | the routed repair's antenna check | `flow/lombok_ste/eco.tcl` | `antenna-check-failure` |
 | floorplan and scan targets after placement | `scripts/check_floorplan.py` | `check-floorplan`, `check-floorplan-failure` |
 | hand-off views read back by their consumers | `scripts/check_views.py` | `views`, `check-views`, `check-views-failure` |
@@ -167,7 +155,8 @@ release ends on a commit that holds its own record: a run with `--record`,
 the commit of `runs/signoff.csv`, then `make signoff` without `STE_RECORD` on
 a clean checkout of that commit, and the tag only where that passes. Start it
 first in a session: make signoff 4 took 2 h 37 min, a later run of the
-same commit 4 h 18 min and make signoff 5 2 h 32 min and make signoff 6 2 h 24 min.
+same commit 4 h 18 min, make signoff 5 2 h 32 min, make signoff 6 2 h 24 min
+and make signoff 7 5 h 55 min on this machine.
 
 ## Layout of the repository
 
